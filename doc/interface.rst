@@ -299,8 +299,9 @@ Entry updates
 A write of a ``STENCIL`` word is staged with its entry number, and the entry
 does not change. A write of a ``DEPTH`` word changes the whole entry at once:
 it takes the staged word if one is staged for the same entry, and otherwise
-keeps its own ``STENCIL`` word. The staged word is then dropped. A staged
-word for another entry stays staged. Reads return the entry as it stands,
+keeps its own ``STENCIL`` word. The staged word is then dropped. There is
+one staging register, so a ``STENCIL`` write replaces any staged word, and a
+``DEPTH`` write to another entry leaves it staged. Reads return the entry as it stands,
 never the staged word. ``rst_n`` clears every entry to zero (both tests off,
 no writes) and keeps the staged word. ``reg_rst_n`` drops the staged word
 and keeps the entries.
@@ -338,8 +339,10 @@ Test mode
 ---------
 
 With ``test_mode`` high every clock gate is open, the reset synchronizers
-pass the reset pins straight through, and no tile buffer is written. A
-``rst_n`` must follow scan operation before functional traffic.
+pass the reset pins straight through, and no tile buffer is written. Both
+``rst_n`` and ``reg_rst_n`` must follow scan operation before functional
+traffic, because scan leaves every register, the staged word included, at
+an arbitrary value.
 
 Slice ports
 -----------
