@@ -410,11 +410,13 @@ the slice.
 
 The slice-local index of position ``(qx, qy)`` is ``{qy[3:1], qx[4:2]}``.
 A slice takes at most one quad, one load transfer, one flush request and
-one tile command a cycle, in any combination. Quads at one position take
+one tile command a cycle. Each buffer has one flag write port, so a load
+transfer and a clear never go to one buffer in the same cycle. Quads at one position take
 effect in the order presented. A load transfer or a clear presented in the
 same cycle as, or after, a flush request for the same samples does not
 change what that request returns. The top presents no quad to a buffer
-that is being loaded, flushed or cleared, and changes a buffer's clear
+that is being loaded, flushed or cleared, presents no flush request, load or
+clear to a buffer until four cycles after its last quad, and changes a buffer's clear
 value only when no quad or flush request for that buffer is in the slice.
 ``rst_n`` empties the pipelines and sets both clear values to
 ``0x00FFFFFF``; it does not clear the stored flags.
