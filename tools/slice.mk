@@ -1,0 +1,40 @@
+# zs_slice: synthesis, floorplan, placement and views
+
+SLICE_SCRIPTS := flow/slice/settings.tcl flow/common/kit.tcl flow/common/stage.tcl \
+  flow/common/scan.tcl flow/common/pins.tcl flow/common/reports.tcl $(FLOW_HOOK)
+
+# Synthesis
+$(SLICE_DIR)/stamps/synth: FORCE $(KIT_MANIFEST)
+	@scripts/stamp.sh $@ tools/synth.tcl $(SLICE_FUNC_SDC) /opt/signoff/sdc.tcl $(wildcard $(SLICE_DESIGN)) \
+	  $(SLICE_RTL) $(KIT_MANIFEST) -- $(GATESYN_VERSION)
+
+$(SLICE_NETLIST): $(SLICE_DIR)/stamps/synth
+	@test -n "$(SLICE_RTL)" || { echo "no RTL files in $(SLICE_DESIGN)"; exit 1; }
+	$(call synthesize,zs_slice,$(SLICE_DIR)/synth,$(SLICE_FUNC_SDC),$(SLICE_RTL),$(SLICE_DIR)/synth/synth.log)
+
+# Floorplan
+$(SLICE_DIR)/stamps/floorplan: FORCE $(SLICE_NETLIST)
+	@scripts/stamp.sh $@ $(SLICE_NETLIST) flow/slice/floorplan.tcl flow/slice/pdn.tcl \
+	  $(SLICE_PINS) $(SLICE_FUNC_SDC) $(SLICE_SCRIPTS) $(KIT_MANIFEST) -- $(LAYPNR_VERSION) $(FLOW_THREADS)
+
+$(SLICE_FLOORPLAN): $(SLICE_DIR)/stamps/floorplan
+	$(call layout,flow/slice/floorplan.tcl,$(SLICE_NETLIST),$(SLICE_DIR)/floorplan,$(SLICE_DIR)/floorplan/floorplan.log)
+
+# Placement
+$(SLICE_DIR)/stamps/place: FORCE $(SLICE_FLOORPLAN)
+	@scripts/stamp.sh $@ $(SLICE_FLOORPLAN) flow/slice/place.tcl $(SLICE_FUNC_SDC) \
+	  $(SLICE_SCRIPTS) $(KIT_MANIFEST) -- $(LAYPNR_VERSION) $(FLOW_THREADS)
+
+$(SLICE_PLACE): $(SLICE_DIR)/stamps/place
+	$(call layout,flow/slice/place.tcl,$(SLICE_FLOORPLAN),$(SLICE_DIR)/place,$(SLICE_DIR)/place/place.log)
+
+# Views for the top: the abstract, and a timing model a corner, each in a session of its own
+$(SLICE_DIR)/stamps/views: FORCE $(SLICE_PLACE)
+	@scripts/stamp.sh $@ $(SLICE_PLACE) flow/slice/views.tcl $(SLICE_FUNC_SDC) \
+	  $(SLICE_SCRIPTS) $(KIT_MANIFEST) -- $(LAYPNR_VERSION)
+
+$(SLICE_DIR)/views/zs_slice.lef: $(SLICE_DIR)/stamps/views
+	$(call layout,flow/slice/views.tcl,$(SLICE_PLACE),$(SLICE_DIR)/views,$(SLICE_DIR)/views/abstract.log,FLOW_VIEW=abstract)
+
+$(SLICE_DIR)/views/zs_slice_%.lib: $(SLICE_DIR)/stamps/views
+	$(call layout,flow/slice/views.tcl,$(SLICE_PLACE),$(SLICE_DIR)/views,$(SLICE_DIR)/views/$*.log,FLOW_VIEW=$*)
