@@ -1,0 +1,91 @@
+# Depth-stencil unit: kit, slice flow and checks
+#
+# Every stage reruns when the content of its inputs changes (scripts/stamp.sh), not their dates,
+# so a fresh checkout over a kept build/ redoes nothing that is current.
+
+BUILD := build
+KIT_DIR := $(BUILD)/kit/asap7
+KIT_MANIFEST := $(KIT_DIR)/MANIFEST
+
+SLICE_DIR := $(BUILD)/slice
+SLICE_DESIGN := designs/zs_slice.json
+SLICE_FUNC_SDC := constraints/zs_slice.func.sdc
+SLICE_SHIFT_SDC := constraints/zs_slice.shift.sdc
+SLICE_PINS := flow/pins/zs_slice.pins
+SLICE_NETLIST := $(SLICE_DIR)/synth/zs_slice.synth.v
+SLICE_FLOORPLAN := $(SLICE_DIR)/floorplan/zs_slice.floorplan.odb
+SLICE_PLACE := $(SLICE_DIR)/place/zs_slice.place.odb
+SLICE_VIEWS := $(SLICE_DIR)/views/zs_slice.lef $(foreach corner,ss ff tt,$(SLICE_DIR)/views/zs_slice_$(corner).lib)
+
+# RTL of the slice from its design file; simulation models of kit cells are left out
+SLICE_RTL ?= $(shell python3 -c 'import json, sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if not f.startswith("sim/")))' $(SLICE_DESIGN) 2>/dev/null)
+
+OPENROAD ?= openroad
+
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+.PHONY: all ci FORCE kit synth floorplan place views check picture early \
+  slice-synth slice-floorplan slice-place slice-views slice-check slice-picture slice-early
+
+# Results of every level; each level's include adds its own
+ALL_RESULTS := slice-views slice-check slice-picture
+
+include tools/flow.mk
+include $(filter-out tools/flow.mk,$(sort $(wildcard tools/*.mk)))
+include $(sort $(wildcard scripts/*.mk))
+
+all: $(ALL_RESULTS)
+
+# Kit copy without the withdrawn macro
+$(BUILD)/kit/stamp: FORCE
+	@scripts/stamp.sh $@ scripts/tech_setup.sh
+
+$(KIT_MANIFEST): $(BUILD)/kit/stamp
+	bash scripts/tech_setup.sh $(KIT_DIR)
+
+kit: $(KIT_MANIFEST)
+
+# Slice stages
+slice-synth: $(SLICE_NETLIST)
+slice-floorplan: $(SLICE_FLOORPLAN)
+slice-place: $(SLICE_PLACE)
+slice-views: $(SLICE_VIEWS)
+
+synth: slice-synth
+floorplan: slice-floorplan
+place: slice-place
+views: slice-views
+
+# Floorplan and scan targets on the placed slice
+slice-check: $(SLICE_PLACE)
+	KIT_DIR=$(KIT_DIR) CHECK_SETTINGS=flow/slice/settings.tcl CHECK_STAGE=floorplan \
+	  CHECK_DEF=$(SLICE_DIR)/floorplan/zs_slice.floorplan.def $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
+	KIT_DIR=$(KIT_DIR) CHECK_SETTINGS=flow/slice/settings.tcl CHECK_STAGE=place \
+	  CHECK_DEF=$(SLICE_DIR)/place/zs_slice.place.def CHECK_CHAINS=$(SLICE_DIR)/place/zs_slice.chains \
+	  $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
+
+check: slice-check
+
+# Congestion picture of the placed slice, from the open router's own global route
+$(SLICE_DIR)/stamps/picture: FORCE $(SLICE_PLACE)
+	@scripts/stamp.sh $@ $(SLICE_DIR)/place/zs_slice.place.def flow/common/picture.tcl flow/slice/settings.tcl $(KIT_MANIFEST)
+
+$(SLICE_DIR)/place/zs_slice.congestion.png: $(SLICE_DIR)/stamps/picture
+	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT_DIR) PICTURE_DEF=$(SLICE_DIR)/place/zs_slice.place.def \
+	  PICTURE_SETTINGS=flow/slice/settings.tcl PICTURE_IMAGE=$@ \
+	  $(OPENROAD) -gui -no_splash -threads $(FLOW_THREADS) flow/common/picture.tcl \
+	  > $(SLICE_DIR)/place/picture.log 2>&1 || { tail -n 20 $(SLICE_DIR)/place/picture.log; exit 1; }
+
+slice-picture: $(SLICE_DIR)/place/zs_slice.congestion.png
+picture: slice-picture
+
+# Early sign-off of the placed slice
+slice-early: $(SLICE_PLACE)
+	signoff run signoff/zs_slice.toml --early $(SLICE_DIR)/place/zs_slice.place.def --out $(BUILD)/signoff/zs_slice.early
+
+early: slice-early
+
+ci:
+	bash scripts/ci.sh
+
+FORCE:

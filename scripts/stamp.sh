@@ -1,0 +1,34 @@
+#!/bin/bash
+# Content stamp of a stage's inputs: rewrites OUT only when the sums change, so that make
+# reruns a stage on new content and never on new dates alone.
+# Usage: scripts/stamp.sh OUT FILE... [-- WORD...]
+set -euo pipefail
+
+out=$1
+shift
+files=()
+while [ "$#" -gt 0 ] && [ "$1" != "--" ]; do
+  files+=("$1")
+  shift
+done
+[ "$#" -gt 0 ] && shift
+
+mkdir -p "$(dirname "$out")"
+{
+  for file in "${files[@]}"; do
+    if [ ! -f "$file" ]; then
+      echo "stamp: missing input $file" >&2
+      exit 1
+    fi
+    sha256sum "$file"
+  done
+  for word in "$@"; do
+    echo "word $word"
+  done
+} > "$out.new"
+
+if cmp -s "$out.new" "$out"; then
+  rm -f "$out.new"
+else
+  mv "$out.new" "$out"
+fi

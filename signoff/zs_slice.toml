@@ -1,0 +1,44 @@
+include = "signoff/zs_slice.limits.toml"
+design = "designs/zs_slice.json"
+
+[files]
+synth = "build/slice/synth/zs_slice.synth.v"
+def = "build/slice/place/zs_slice.place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/zs_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/zs_slice.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched by location after synthesis"
+
+# Slice port budgets: the top's feed registers sit beside the west edge and
+# its capture registers beside the east edge, so inputs arrive by a quarter
+# of the period and outputs are needed by 70% of it.
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.020, 0.1725]
+output_ns = [0.0, 0.207]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
