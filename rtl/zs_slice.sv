@@ -480,9 +480,9 @@ module zs_slice
     assign data_write_addr = load_write ? addr_load_index : result_quad_index;
 
     // One reader and one writer a cycle per bank, kept by the top
-    assert property (@(posedge clk) disable iff (!rst_n) !(quad_read & flush_read));
-    assert property (@(posedge clk) disable iff (!rst_n) !(quad_write & (load_write | clear_write)));
-    assert property (@(posedge clk) disable iff (!rst_n) !(load_write & clear_write));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(quad_read & flush_read));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(quad_write & (load_write | clear_write)));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(load_write & clear_write));
 
     // Data macros, two columns each
     for (genvar m = 0; m < DATA_MACROS; m++) begin : g_data

@@ -1,0 +1,96 @@
+{
+  "top": "zs_top",
+  "files": [
+    "rtl/zs_pkg.sv",
+    "rtl/zs_clock_gate.sv",
+    "rtl/zs_sram_64x64.sv",
+    "rtl/zs_slice_rotate.sv",
+    "rtl/zs_slice_quarter_decode.sv",
+    "rtl/zs_slice_sample_test.sv",
+    "rtl/zs_slice_lane.sv",
+    "rtl/zs_slice_flush.sv",
+    "rtl/zs_slice.sv",
+    "rtl/zs_sync.sv",
+    "rtl/zs_reset_sync.sv",
+    "rtl/zs_top_reset.sv",
+    "rtl/zs_top_port.sv",
+    "rtl/zs_top_issue.sv",
+    "rtl/zs_top_feed.sv",
+    "rtl/zs_top_load.sv",
+    "rtl/zs_top_flush.sv",
+    "rtl/zs_top_merge.sv",
+    "rtl/zs_top_tile_seq.sv",
+    "rtl/zs_reg_table.sv",
+    "rtl/zs_reg_core.sv",
+    "rtl/zs_reg_port.sv",
+    "rtl/zs_top.sv"
+  ],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.69,
+      "target_ns": 0.69
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 10,
+      "target_ns": 10
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "zs_top_tb",
+    "files": [
+      "model/zs_ref_pkg.sv",
+      "tb/zs_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=forward",
+      "+test=functions",
+      "+test=tiles",
+      "+test=order",
+      "+test=registers",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=reset_both",
+      "+test=random +seed=1"
+    ]
+  },
+  "macros": [
+    "fakeregfile_64x64",
+    "zs_slice"
+  ],
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/zs_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "inc": [],
+  "spec": "doc/specification.rst",
+  "model": "model/zs_ref_pkg.sv",
+  "platform": "asap7",
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
