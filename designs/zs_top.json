@@ -68,7 +68,9 @@
       "+test=reset_core",
       "+test=reset_reg",
       "+test=reset_both",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ]
   },
   "macros": [

@@ -169,10 +169,11 @@ first. A quad sees the result of every quad at its position that takes
 effect before it, however close they are.
 
 Pass masks leave on ``passK`` in the order in which ``qinK`` accepted the
-quads, each for one cycle with its tag. A quad whose issue is not delayed
-by another port's quad for the same slice gets its pass mask at most 14
-cycles after the edge at which it was accepted. Two quads accepted back to
-back on one port at one position leave one cycle apart.
+quads, each for one cycle with its tag. A quad is uncontended when
+neither it nor an older quad of its own port waits for another port's quad
+to the same slice. An uncontended quad gets its pass mask at most 14 cycles
+after the edge at which it was accepted. Two uncontended quads accepted
+back to back on one port at one position leave one cycle apart.
 
 Ports keep up four quads a cycle when each cycle's quads go to different
 slices. A quad at ``(qx, qy)`` belongs to slice ``{qy[0], qx[1:0]}``.
