@@ -13,6 +13,11 @@ foreach vt {LVT SLVT RVT} {
   }
 }
 read_liberty $kit_dir/fakeregfile_64x64.lib
+if {[info exists ::env(SYNTH_MACRO_LIBS)]} {
+  foreach lib $::env(SYNTH_MACRO_LIBS) {
+    read_liberty $lib
+  }
+}
 read_lef $::env(KIT_DIR)/lef/asap7_tech_1x_201209.lef
 foreach tag {L SL R} {
   read_lef $::env(KIT_DIR)/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
@@ -20,10 +25,11 @@ foreach tag {L SL R} {
 read_lef $::env(KIT_DIR)/lef/fakeregfile_64x64.lef
 
 # Cells
-# DFFHQx4 has no scan twin, nor have the flops with asynchronous set and reset, so synthesis
-# maps every register to DFFHQN, which the layout swaps to SDFH. Clock gates stay as the RTL
-# instantiates them. The weak xp cells are barred as in the platform.
-set_dont_use {DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
+# DFFHQx4 has no scan twin, so synthesis maps every register to DFFHQN, which the layout swaps
+# to SDFH. DFFASRHQN stays allowed for the reset synchronizers alone, the only registers with an
+# asynchronous clear; test mode bypasses them. Clock gates stay as the RTL instantiates them.
+# The weak xp cells are barred as in the platform.
+set_dont_use {DFFHQx4_* DFFLQ* DHL* DLL* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
 
 # Registers
 # Registers keep their names and places, so that the sign-off check of the RTL can pair them,

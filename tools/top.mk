@@ -1,0 +1,83 @@
+# zs_top: synthesis, floorplan and placement, with the slices as hardened blocks
+
+TOP_DIR := $(BUILD)/top
+TOP_DESIGN := designs/zs_top.json
+TOP_FUNC_SDC := constraints/zs_top.func.sdc
+TOP_PINS := flow/pins/zs_top.pins
+TOP_NETLIST := $(TOP_DIR)/synth/zs_top.synth.v
+TOP_FLOORPLAN := $(TOP_DIR)/floorplan/zs_top.floorplan.odb
+TOP_PLACE := $(TOP_DIR)/place/zs_top.place.odb
+TOP_PLACE_DEF := $(TOP_DIR)/place/zs_top.place.def
+
+# Slice views from the slice's own flow
+TOP_SLICE_LEF ?= $(SLICE_DIR)/views/zs_slice.lef
+TOP_SLICE_LIB_SS ?= $(SLICE_DIR)/views/zs_slice_ss.lib
+TOP_SLICE_LIB_FF ?= $(SLICE_DIR)/views/zs_slice_ff.lib
+TOP_SLICE_VIEWS := $(TOP_SLICE_LEF) $(TOP_SLICE_LIB_SS) $(TOP_SLICE_LIB_FF)
+
+# RTL of the top from its design file, without the slice, which synthesis takes as a black box
+# by its Liberty view, and without simulation models of kit cells
+TOP_RTL ?= $(filter-out rtl/zs_slice% rtl/zs_sram%,$(shell python3 -c 'import json, sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if not f.startswith("sim/")))' $(TOP_DESIGN) 2>/dev/null))
+
+TOP_SCRIPTS := flow/top/settings.tcl flow/common/kit.tcl flow/common/stage.tcl \
+  flow/common/scan.tcl flow/common/pins.tcl flow/common/reports.tcl $(FLOW_HOOK)
+TOP_LAYOUT_VIEWS := SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB_SS=$(TOP_SLICE_LIB_SS) SLICE_LIB_FF=$(TOP_SLICE_LIB_FF)
+
+.PHONY: top-synth top-floorplan top-place top-check top-picture top-early
+
+# Synthesis
+$(TOP_DIR)/stamps/synth: FORCE $(KIT_MANIFEST) $(TOP_SLICE_LIB_SS)
+	@scripts/stamp.sh $@ tools/synth.tcl $(TOP_FUNC_SDC) /opt/signoff/sdc.tcl $(TOP_DESIGN) \
+	  $(TOP_RTL) $(TOP_SLICE_LIB_SS) $(KIT_MANIFEST) -- $(GATESYN_VERSION)
+
+$(TOP_NETLIST): export SYNTH_MACRO_LIBS := $(TOP_SLICE_LIB_SS)
+$(TOP_NETLIST): $(TOP_DIR)/stamps/synth
+	@test -n "$(TOP_RTL)" || { echo "no RTL files in $(TOP_DESIGN)"; exit 1; }
+	$(call synthesize,zs_top,$(TOP_DIR)/synth,$(TOP_FUNC_SDC),$(TOP_RTL),$(TOP_DIR)/synth/synth.log)
+
+# Floorplan
+$(TOP_DIR)/stamps/floorplan: FORCE $(TOP_NETLIST) $(TOP_SLICE_VIEWS)
+	@scripts/stamp.sh $@ $(TOP_NETLIST) flow/top/floorplan.tcl flow/top/pdn.tcl $(TOP_PINS) \
+	  $(TOP_FUNC_SDC) $(TOP_SCRIPTS) $(TOP_SLICE_VIEWS) $(KIT_MANIFEST) -- $(LAYPNR_VERSION) $(FLOW_THREADS)
+
+$(TOP_FLOORPLAN): $(TOP_DIR)/stamps/floorplan
+	$(call layout,flow/top/floorplan.tcl,$(TOP_NETLIST),$(TOP_DIR)/floorplan,$(TOP_DIR)/floorplan/floorplan.log,$(TOP_LAYOUT_VIEWS))
+
+# Placement
+$(TOP_DIR)/stamps/place: FORCE $(TOP_FLOORPLAN)
+	@scripts/stamp.sh $@ $(TOP_FLOORPLAN) flow/top/place.tcl flow/top/scan.tcl $(TOP_FUNC_SDC) \
+	  $(TOP_SCRIPTS) $(TOP_SLICE_LIB_SS) $(TOP_SLICE_LIB_FF) $(KIT_MANIFEST) -- $(LAYPNR_VERSION) $(FLOW_THREADS)
+
+$(TOP_PLACE): $(TOP_DIR)/stamps/place
+	$(call layout,flow/top/place.tcl,$(TOP_FLOORPLAN),$(TOP_DIR)/place,$(TOP_DIR)/place/place.log,$(TOP_LAYOUT_VIEWS))
+
+top-synth: $(TOP_NETLIST)
+top-floorplan: $(TOP_FLOORPLAN)
+top-place: $(TOP_PLACE)
+
+# Early sign-off of the placed top
+top-early: $(TOP_PLACE)
+	signoff run signoff/zs_top.toml --early $(TOP_PLACE_DEF) --out $(BUILD)/signoff/zs_top.early
+
+# Floorplan and scan targets on the placed top
+top-check: $(TOP_PLACE)
+	KIT_DIR=$(KIT_DIR) CHECK_STAGE=place CHECK_DEF=$(TOP_PLACE_DEF) CHECK_SETTINGS=flow/top/settings.tcl \
+	  CHECK_SLICE_LEF=$(TOP_SLICE_LEF) CHECK_CHAINS=$(TOP_DIR)/place/zs_top.chains \
+	  $(OPENROAD) -exit -no_splash scripts/check_top_floorplan.tcl
+
+# Placement and congestion pictures of the placed top, from the open router's own global route
+$(TOP_DIR)/place/zs_top.congestion.png: $(TOP_PLACE) flow/top/picture.tcl
+	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT_DIR) PICTURE_DEF=$(TOP_PLACE_DEF) PICTURE_SETTINGS=flow/top/settings.tcl \
+	  PICTURE_SLICE_LEF=$(TOP_SLICE_LEF) PICTURE_PLACEMENT=$(TOP_DIR)/place/zs_top.placement.png PICTURE_CONGESTION=$@ \
+	  $(OPENROAD) -exit -no_splash -threads $(FLOW_THREADS) flow/top/picture.tcl \
+	  > $(TOP_DIR)/place/picture.log 2>&1 || { tail -n 20 $(TOP_DIR)/place/picture.log; exit 1; }
+
+top-picture: $(TOP_DIR)/place/zs_top.congestion.png
+
+ALL_RESULTS += top-check top-picture
+synth: top-synth
+floorplan: top-floorplan
+place: top-place
+check: top-check
+picture: top-picture
+early: top-early
