@@ -1,0 +1,87 @@
+# zs_top placement
+
+source flow/top/settings.tcl
+source flow/common/kit.tcl
+source flow/common/stage.tcl
+source flow/common/scan.tcl
+source flow/common/reports.tcl
+source flow/top/scan.tcl
+
+# Floorplan with the slices' timing views
+read_db $::env(FLOW_IN)
+kit::liberty {ss ff}
+read_liberty -corner ss $::env(SLICE_LIB_SS)
+read_liberty -corner ff $::env(SLICE_LIB_FF)
+read_sdc $func_sdc
+kit::parasitics
+stage::hook
+set_dont_use $place_dont_use
+set_routing_layers -signal $route_layer_min-$route_layer_max -clock $route_clock_layer_min-$route_layer_max
+set_global_routing_layer_adjustment $route_layer_min-$route_layer_max $route_adjustment
+
+# First placement
+global_placement -timing_driven -density $place_density
+
+# Scan chains
+set lengths [top_scan::stitch $scan_chains $scan_in_port $scan_out_port \
+  $scan_sync_first_stage $scan_column_width $::env(FLOW_OUT)/$design.chains]
+puts "place: scan chain lengths by chain $lengths"
+
+# Port buffers and electrical repair
+# scan_en is under case analysis in functional mode, and only -case_ports gives it a tree.
+estimate_parasitics -placement
+buffer_ports
+repair_design -case_ports
+
+# Legal placement
+global_placement -incremental -timing_driven -density $place_density
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
+check_placement
+
+# Setup repair at SS
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement
+
+# Reports
+estimate_parasitics -placement
+reports::timing place
+reports::cells place
+
+# Global route of the placed top
+set congestion_file $::env(FLOW_OUT)/reports/congestion.rpt
+global_route -allow_congestion -verbose -congestion_report_file $congestion_file
+
+# Overflow in the west strip, west of the slice column, from the congestion report
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set column_x 1e9
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $slice_master} {
+    set column_x [expr {min($column_x, [[$inst getBBox] xMin] / double($dbu))}]
+  }
+}
+set edges 0
+set overflow 0
+set all_edges 0
+set all_overflow 0
+set handle [open $congestion_file]
+while {[gets $handle line] >= 0} {
+  if {[regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage]} {
+    set excess [expr {$usage - $capacity}]
+  } elseif {[regexp {bbox = \(([\d.]+), [\d.]+\) - \(([\d.]+),} $line -> x0 x1]} {
+    incr all_edges
+    incr all_overflow $excess
+    if {$x1 <= $column_x} {
+      incr edges
+      incr overflow $excess
+    }
+  }
+}
+close $handle
+puts "place: west strip congestion: $edges of $all_edges congested gcells, overflow $overflow of $all_overflow tracks"
+
+stage::save $design place
