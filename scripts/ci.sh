@@ -1,0 +1,51 @@
+#!/bin/bash
+# Landing checks: function, early constraints at both levels, the flow to
+# placement and the floorplan checks. Each step is counted; any failure fails.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+signoff_step() {
+  local name=$1
+  local out=$2
+  shift 2
+  step "$name" bash -c "signoff run $* --out $out; status=\$?; test -f $out/report.json || exit 1; exit \$status"
+}
+
+signoff_step top-function build/ci/top-function signoff/zs_top.toml --only lock,design,bench,mutants
+signoff_step slice-design build/ci/slice-design signoff/zs_slice.toml --only lock,design
+step slice-flow make slice-place
+signoff_step slice-early build/ci/slice-early signoff/zs_slice.toml --early build/slice/place/zs_slice.place.def
+step slice-floorplan-check make slice-check
+step top-flow make top-place
+signoff_step top-early build/ci/top-early signoff/zs_top.toml --early build/top/place/zs_top.place.def
+step top-floorplan-check make top-check
+step scan-shift-slice make scan-shift-slice
+step scan-shift-top make scan-shift-top
+step reset-four-state make sim-reset-x
+step withdrawn-macro bash scripts/check_withdrawn.sh build
+
+echo
+for name in "${failures[@]:-}"; do
+  [ -n "$name" ] && echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
