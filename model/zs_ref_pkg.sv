@@ -159,6 +159,8 @@ package zs_ref_pkg;
     beat_t data [TILE_POSITIONS];
     bit [15:0] valid [TILE_POSITIONS];
     bit [15:0] written [TILE_POSITIONS];
+    bit [15:0] unknown [TILE_POSITIONS];
+    int last_serial [TILE_POSITIONS];
 
     function new(int index, bit is_load, bit [31:0] clear_value);
       this.index = index;
@@ -172,6 +174,8 @@ package zs_ref_pkg;
         data[p] = '0;
         valid[p] = '0;
         written[p] = '0;
+        unknown[p] = '0;
+        last_serial[p] = 0;
       end
     endfunction
 
@@ -204,6 +208,10 @@ package zs_ref_pkg;
     bit [15:0] updated;
     beat_t after;
     bit [15:0] masks [$];
+    beat_t afters [$];
+    bit [15:0] care;
+    bit [15:0] unsure;
+    int serial;
     bit [12:0] tag;
     longint accept_cycle;
     bit contended;
@@ -259,6 +267,10 @@ package zs_ref_pkg;
     int cleared_reads;
     int written_flushed;
     int alternative_masks;
+    int quad_serial;
+    int unsure_quads;
+    int resolved_quads [2];
+    int unknown_left;
 
     function new();
       cycle = 0;
@@ -285,6 +297,10 @@ package zs_ref_pkg;
       cleared_reads = 0;
       written_flushed = 0;
       alternative_masks = 0;
+      quad_serial = 0;
+      unsure_quads = 0;
+      resolved_quads = '{0, 0};
+      unknown_left = 0;
       reset_core();
     endfunction
 
@@ -636,11 +652,16 @@ package zs_ref_pkg;
       quad.contended = 1'b0;
       quad.overdue_reported = 1'b0;
       quad.updated = '0;
+      quad.care = '1;
+      quad.unsure = '0;
+      quad_serial++;
+      quad.serial = quad_serial;
       if (!tile_ready(n)) begin
         fail($sformatf("port %0d took a quad of tile %0d before the tile was ready", port, n));
         quad.masks.push_back('0);
         quad.prior = '0;
         quad.after = '0;
+        quad.afters.push_back('0);
         expected[port].push_back(quad);
         return quad;
       end
@@ -651,6 +672,8 @@ package zs_ref_pkg;
       tile = tiles[n];
       quad.prior = tile.read_beat(pos);
       quad.after = quad.prior;
+      quad.care = ~(tile.unknown[pos] & coverage);
+      tile.last_serial[pos] = quad.serial;
       for (int s = 0; s < NUM_SAMPLES; s++) begin
         result = test_sample(entries[draw], coverage[s], quad.prior[32*s +: 32], depth[24*s +: 24]);
         note_coverage(entries[draw], coverage[s], quad.prior[32*s +: 32], tile.valid[pos][s],
@@ -664,6 +687,7 @@ package zs_ref_pkg;
         end
       end
       quad.masks.push_back(mask_of(entries[draw], quad));
+      quad.afters.push_back(quad.after);
       usable_entries(draw, list);
       for (int i = 1; i < list.size(); i++) begin
         add_alternative(quad, list[i]);
@@ -683,10 +707,14 @@ package zs_ref_pkg;
       return mask;
     endfunction
 
-    // Adds the mask under another version of the entry, whose writes must
-    // match those of the first
+    // Adds the mask and the written samples under another version of the
+    // entry. Both versions must update the same samples. Where they write
+    // different values, the samples stay unknown until the pass mask shows
+    // which version the quad used.
     function void add_alternative(zs_ref_quad quad, entry_t entry);
       bit [15:0] mask = '0;
+      bit [15:0] differs = '0;
+      beat_t after = quad.after;
       sample_result_t result;
       bit known = 1'b0;
 
@@ -694,22 +722,98 @@ package zs_ref_pkg;
         result = test_sample(entry, quad.coverage[s], quad.prior[32*s +: 32],
                              quad.depth[24*s +: 24]);
         mask[s] = result.pass;
-        if (result.updated != quad.updated[s]
-            || (result.updated && result.value != quad.after[32*s +: 32])) begin
-          fail($sformatf("bench: quad on port %0d at %0d writes differently under both versions of entry %0d",
+        if (!quad.care[s]) begin
+          continue;
+        end
+        if (result.updated != quad.updated[s]) begin
+          fail($sformatf("bench: quad on port %0d at %0d updates other samples under both versions of entry %0d",
                          quad.port, quad.pos, quad.draw));
           return;
         end
+        if (result.updated && result.value != quad.after[32*s +: 32]) begin
+          differs[s] = 1'b1;
+          after[32*s +: 32] = result.value;
+        end
+      end
+      if (differs != '0) begin
+        mark_unknown(quad, differs);
       end
       foreach (quad.masks[i]) begin
-        if (quad.masks[i] == mask) begin
+        if ((quad.masks[i] & quad.care) == (mask & quad.care) && quad.afters[i] == after) begin
           known = 1'b1;
         end
       end
       if (!known) begin
         quad.masks.push_back(mask);
+        quad.afters.push_back(after);
         alternative_masks++;
       end
+    endfunction
+
+    // Samples whose value depends on the version of the entry: later quads
+    // at the position do not check them, nor does the flush
+    function void mark_unknown(zs_ref_quad quad, bit [15:0] samples);
+      zs_ref_tile tile;
+
+      if (quad.unsure == '0) begin
+        unsure_quads++;
+      end
+      quad.unsure |= samples;
+      if (!tiles.exists(quad.tile)) begin
+        return;
+      end
+      tile = tiles[quad.tile];
+      tile.unknown[quad.pos] |= samples;
+      for (int k = 0; k < NUM_PORTS; k++) begin
+        foreach (expected[k][i]) begin
+          if (expected[k][i].tile == quad.tile && expected[k][i].pos == quad.pos
+              && expected[k][i].serial > quad.serial) begin
+            expected[k][i].care &= ~(samples & expected[k][i].coverage);
+            expected[k][i].unsure &= ~samples;
+          end
+        end
+      end
+    endfunction
+
+    // The pass mask of a quad with unknown samples names the version it
+    // used. If no later quad wrote the position, the tile takes the values
+    // of that version.
+    function void resolve(zs_ref_quad quad, bit [15:0] mask);
+      zs_ref_tile tile;
+      int chosen = -1;
+
+      if (quad.unsure == '0) begin
+        return;
+      end
+      foreach (quad.masks[i]) begin
+        if ((quad.masks[i] & quad.care) != (mask & quad.care)) begin
+          continue;
+        end
+        if (chosen >= 0) begin
+          for (int s = 0; s < NUM_SAMPLES; s++) begin
+            if (quad.unsure[s]
+                && quad.afters[i][32*s +: 32] != quad.afters[chosen][32*s +: 32]) begin
+              return;
+            end
+          end
+        end else begin
+          chosen = i;
+        end
+      end
+      if (chosen < 0 || !tiles.exists(quad.tile)) begin
+        return;
+      end
+      tile = tiles[quad.tile];
+      if (tile.last_serial[quad.pos] != quad.serial) begin
+        return;
+      end
+      for (int s = 0; s < NUM_SAMPLES; s++) begin
+        if (quad.unsure[s]) begin
+          tile.data[quad.pos][32*s +: 32] = quad.afters[chosen][32*s +: 32];
+          tile.unknown[quad.pos][s] = 1'b0;
+        end
+      end
+      resolved_quads[chosen == 0 ? 0 : 1]++;
     endfunction
 
     function void note_coverage(entry_t entry, bit covered, bit [31:0] stored, bit stored_valid,
@@ -787,6 +891,10 @@ package zs_ref_pkg;
       return tiles[flush_queue[0]].read_beat(flush_position);
     endfunction
 
+    function bit [15:0] flush_care();
+      return ~tiles[flush_queue[0]].unknown[flush_position];
+    endfunction
+
     function int flush_tile();
       return flush_queue[0];
     endfunction
@@ -796,6 +904,9 @@ package zs_ref_pkg;
 
       flush_position++;
       if (flush_position == TILE_POSITIONS) begin
+        for (int p = 0; p < TILE_POSITIONS; p++) begin
+          unknown_left += $countones(tiles[n].unknown[p]);
+        end
         flush_written = tiles[n].written_count();
         flush_written_history.push_back(flush_written);
         if (flush_written != 0) begin

@@ -202,6 +202,9 @@ module zs_ref_check_tb;
   task automatic check_registers();
     zs_ref_model model = new();
     zs_ref_quad quad;
+    zs_ref_quad first;
+    zs_ref_quad later;
+    zs_ref_quad last;
 
     model.set_cleared();
     model.max_reports = 0;
@@ -271,6 +274,27 @@ module zs_ref_check_tb;
     model.access_end();
     quad = model.accept_quad(0, 9'd3, 4'd1, 16'hFFFF, flat(24'h100000));
     expect_value("after the write", quad.masks.size(), 1);
+
+    // Both versions write: ALWAYS with REPLACE 10, or NEVER with REPLACE 200
+    access(model, 1'b1, 6'd4, {4'd0, 1'b1, 3'd7, 24'hFFFF0A});
+    access(model, 1'b1, 6'd5, 32'h0000_1240);
+    access(model, 1'b1, 6'd4, {4'd0, 1'b1, 3'd0, 24'hFFFFC8});
+    first = model.accept_quad(0, 9'd20, 4'd2, 16'hFFFF, flat(24'h100000));
+    model.access_begin(1'b1, 6'd5, 32'h0000_1240);
+    later = model.accept_quad(1, 9'd20, 4'd2, 16'h00FF, flat(24'h100000));
+    last = model.accept_quad(2, 9'd21, 4'd2, 16'hFFFF, flat(24'h100000));
+    model.access_commit();
+    model.access_end();
+    expect_value("writing versions: two masks", first.masks.size(), 2);
+    expect_value("writing versions: unknown samples", first.unsure, 16'hFFFF);
+    expect_value("writing versions: later quad skips them", later.care, 16'hFF00);
+    expect_value("writing versions: during the write", last.unsure, 16'hFFFF);
+    model.resolve(first, 16'h0000);
+    expect_value("overwritten position stays unknown", model.tiles[first.tile].unknown[20], 16'hFFFF);
+    model.resolve(last, 16'h0000);
+    expect_value("mask names the version", model.tiles[last.tile].unknown[21], 16'h0000);
+    expect_value("value of that version", model.peek(last.tile, 21, 5), 32'hC8FF_FFFF);
+    expect_value("writing versions", model.errors, 1);
   endtask
 
   initial begin

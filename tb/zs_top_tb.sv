@@ -474,9 +474,12 @@ module zs_top_tb;
         quad = model.expected[k].pop_front();
         mask_ok = 1'b0;
         foreach (quad.masks[i]) begin
-          if (pass_mask[k] == quad.masks[i]) begin
+          if ((pass_mask[k] & quad.care) == (quad.masks[i] & quad.care)) begin
             mask_ok = 1'b1;
           end
+        end
+        if (mask_ok) begin
+          model.resolve(quad, pass_mask[k]);
         end
         if (!mask_ok || pass_tag[k] != quad.tag) begin
           fail($sformatf("pass%0d mask %h tag %h, expected mask %h tag %h (tile %0d pos %0d draw %0d coverage %h accepted at %0d)",
@@ -525,6 +528,7 @@ module zs_top_tb;
 
   function automatic void check_flush();
     beat_t want;
+    bit [15:0] care;
 
     if (flush_was_stuck && !flush_valid) begin
       fail("flush_valid fell before its beat was taken");
@@ -542,9 +546,10 @@ module zs_top_tb;
         end
       end else begin
         want = model.flush_expected();
+        care = model.flush_care();
         if (flush_data != want) begin
           for (int s = 0; s < NUM_SAMPLES; s++) begin
-            if (flush_data[32*s +: 32] != want[32*s +: 32]) begin
+            if (care[s] && flush_data[32*s +: 32] != want[32*s +: 32]) begin
               fail($sformatf("flush beat %0d of tile %0d sample %0d is %h, expected %h",
                              model.flush_position, model.flush_tile(), s, flush_data[32*s +: 32],
                              want[32*s +: 32]));
@@ -1055,8 +1060,12 @@ module zs_top_tb;
       flush_ready_percent = flush_percent;
     endtask
 
+    // The start state is arbitrary and the resets are low from time zero,
+    // with no falling edge, so outputs are judged from the release on
     task automatic power_on();
+      checks_on = 1'b0;
       pulse_resets(1'b1, 1'b1, 50.0);
+      checks_on = 1'b1;
       wait_cleared();
     endtask
 
@@ -1703,6 +1712,62 @@ module zs_top_tb;
       end
     endtask
 
+    // Both versions write the stencil on every covered sample, 10 before and
+    // 200 after the write, and their masks and both mixes differ (00FF, 5500,
+    // 0055 and FF00 on the prepared samples). Each position takes one quad,
+    // so its mask tells which stencil the flush must show.
+    task automatic rewrite_writing_entry(bit [8:0] used [$]);
+      localparam int FRESH = 160;
+      bit [8:0] fresh [$];
+      bit taken [TILE_POSITIONS];
+      bit [8:0] pos;
+      bit [31:0] old_stencil;
+      bit [31:0] old_depth;
+      bit [31:0] new_stencil;
+      bit [31:0] new_depth;
+
+      foreach (taken[p]) begin
+        taken[p] = 1'b0;
+      end
+      foreach (used[i]) begin
+        taken[used[i]] = 1'b1;
+      end
+      while (fresh.size() < FRESH) begin
+        pos = 9'(random32());
+        if (!taken[pos]) begin
+          taken[pos] = 1'b1;
+          fresh.push_back(pos);
+        end
+      end
+      prepare_mix_positions(fresh);
+
+      old_stencil = stencil_word(1, FUNC_EQUAL, 8'd10, 8'hFF, 8'hFF);
+      old_depth = depth_word(0, FUNC_ALWAYS, 0, OP_REPLACE, OP_REPLACE, OP_REPLACE);
+      new_stencil = stencil_word(1, FUNC_EQUAL, 8'd200, 8'hFF, 8'hFF);
+      new_depth = depth_word(1, FUNC_GREATER, 0, OP_REPLACE, OP_REPLACE, OP_REPLACE);
+      write_entry(13, old_stencil, old_depth);
+      reg_write(6'(2 * 13), new_stencil);
+
+      fork
+        begin
+          foreach (fresh[i]) begin
+            push(i % NUM_PORTS, make_quad(fresh[i], 4'd13, 16'hFFFF, flat_depth(24'h800000)));
+            wait_cycles(1);
+          end
+        end
+        begin
+          wait_cycles(40);
+          reg_write(6'(2 * 13 + 1), new_depth);
+        end
+      join
+      wait_quiet();
+      read_entry(13);
+      $display("writing rewrite: %0d quads in the window, %0d used the old entry, %0d the new one",
+               model.unsure_quads, model.resolved_quads[0], model.resolved_quads[1]);
+      require(model.resolved_quads[0] > 0 && model.resolved_quads[1] > 0,
+              "quads of both versions in flight around a writing entry's rewrite");
+    endtask
+
     task automatic test_registers();
       bit [5:0] reset_reads [6] = '{6'h00, 6'h1F, 6'h20, 6'h21, 6'h2A, 6'h3F};
       int spread_entries [8] = '{0, 1, 2, 4, 8, 15, 14, 11};
@@ -1840,6 +1905,9 @@ module zs_top_tb;
       wait_quiet();
       read_entry(9);
 
+      // Entry 13 rewritten during traffic while both versions write
+      rewrite_writing_entry(positions);
+
       // FLUSH_WRITTEN after a flushed tile, read while and after flushing
       push_markers(1'b1, 1'b0, RESET_CLEAR_VALUE);
       reg_read(6'(ADDR_FLUSH_WRITTEN));
@@ -1848,6 +1916,7 @@ module zs_top_tb;
       reg_read(6'(ADDR_STATUS));
 
       require(model.alternative_masks > 0, "quads in flight around an entry write");
+      $display("unknown samples left unchecked at flush: %0d", model.unknown_left);
     endtask
 
     // Resets
