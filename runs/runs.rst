@@ -1,0 +1,77 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at SS with 5% OCV
+and 20 ps setup uncertainty; before the clock tree, clocks are ideal and
+wires estimated. Overflow is the layout tool's global route of the placed
+design. Hold, DRC and the full sign-off need a routed design, which no run
+has reached yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow (tracks)
+     - DRC
+     - Area
+   * - ``slice_place`` first floorplan (49.7 um core)
+     - before 724c01b
+     - placement
+     - +39.5
+     - 0
+     - not run
+     - 4,566
+     - not run
+     - 12,055 um2 core
+   * - ``slice_place`` final floorplan
+     - 724c01b
+     - placement
+     - +36.6
+     - 0
+     - not run
+     - 810
+     - not run
+     - 12,055 um2 core, 65.5% placed
+   * - ``top_place`` with regions for every unit
+     - before a5d186d
+     - placement
+     - -5,316
+     - -24,117,875
+     - not run
+     - 7,250,000
+     - not run
+     - 430 x 559 um die
+   * - ``top_place`` without regions, first RTL
+     - before a5d186d
+     - placement
+     - -218
+     - not recorded
+     - not run
+     - 364
+     - not run
+     - 430 x 559 um die
+   * - ``top_place`` final
+     - a5d186d
+     - placement
+     - -20.2
+     - -124
+     - not run
+     - 19
+     - not run
+     - 430 x 559 um die, 46.9%
+   * - ``function`` (bench, mutants)
+     - 6e69961
+     - RTL simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4.000 quads a cycle, 10 cycles latency
+
+Records: ``slice_place.rst``, ``top_place.rst``, ``function.rst``.
