@@ -13,8 +13,8 @@ unit*. No requirement was eased.
 
 Testbench runs are named by their ``test=`` argument. Run records are named
 by their file under ``runs/``. The last column says whether the covering
-test or run has passed. As long as it says "not run yet", the fix is
-untested.
+test or run has passed, as recorded under ``runs/``. Where it says "not
+run yet", the fix is untested.
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +39,7 @@ untested.
        reset.
      - ``test=workload`` (``tile_swap_stall_cycles``), ``test=tiles``,
        tile model (``make model``)
-     - not run yet
+     - passed (``runs/function.rst``); tile model see *Protocol models*
    * - 2
      - Issue in acceptance order across ports. A head-only check lets a
        younger quad at one position on port 2 pass an older one waiting on
@@ -54,7 +54,7 @@ untested.
        next bank is not ready.
      - ``test=order`` (both cases, one port lagging two tiles),
        ``test=random``, tile model (``make model``)
-     - not run yet
+     - passed (``runs/function.rst``)
    * - 3
      - The macro's 50 ps input hold (typical-only view, with the 10% derate
        and 8 ps uncertainty on top) against 30 to 47 ps from a flop beside
@@ -80,7 +80,7 @@ untested.
      - ``test=reset_core``, ``test=reset_reg``, ``test=reset_both`` (each
        reset alone after odd and even access counts, in every cycle of the
        crossing, and an access in the first cycle after each reset)
-     - not run yet
+     - passed (``runs/function.rst``)
    * - 5
      - The flag macros are not reset. A quad right after reset reads unknown
        valid bits and gives an unknown pass mask. A first marker with flush
@@ -93,7 +93,7 @@ untested.
      - Four-state reset simulation from a random start with a quad in the
        first ready cycle (``make sim-reset-x``), ``test=reset_core`` (a quad
        and a flush right after reset, and shift then reset then traffic)
-     - not run yet
+     - passed (``runs/function.rst``)
    * - 6
      - A draw-state entry of 42 bits is written as two 32-bit words that
        took effect one at a time. About 290 quads in the roughly 72 cycles
@@ -104,7 +104,7 @@ untested.
        unless software first waits for that quad's pass mask.
      - ``test=registers`` (an entry rewritten during traffic, every quad
        checked against the old or the new entry)
-     - not run yet
+     - passed (``runs/function.rst``)
    * - 7
      - At 47 um height the slice's west-to-east bus over its macro row
        needs about 966 bits across about 1,027 usable M4 and M6 tracks (94%,
@@ -115,8 +115,8 @@ untested.
        a slice gets at most one beat in four. Slice about 270 x 55 um. About
        600 bits cross at the west end, about half the tracks.
      - Global route of the slice floorplan with macros and pins placed,
-       congestion map and overflow, ``runs/slice_groute.rst``
-     - not run yet
+       congestion map and overflow, ``runs/slice_place.rst``
+     - run at placement: 810 tracks of overflow remain, open
    * - 8
      - The west strip carries four 460-bit quad buses and the 512-bit load
        bus north to south, about 2,360 wires. A 345 x 450 um die left 45 um
@@ -128,8 +128,8 @@ untested.
        430 x 560 um, top cell area about 7,500 um2. The outline is fixed
        from the measured slice at RTL freeze.
      - Global route of the top's west strip with congestion map,
-       ``runs/top_groute.rst``, and the floorplan check (``make top-check``)
-     - not run yet
+       ``runs/top_place.rst``, and the floorplan check (``make top-check``)
+     - run at placement: 19 tracks of overflow, check passes
    * - 9
      - A split of the 3% static drop as 1% slice and 2% top. At about
        2.8 W/mm2 the top alone reads 3.4% to 4.7% with point feeds at a
@@ -150,7 +150,7 @@ untested.
      - Worst path of the loop after placement at SS,
        ``runs/slice_place.rst``, then after routing,
        ``runs/slice_route.rst``
-     - not run yet
+     - +36.6 ps at placement; routing not run yet
    * - 11
      - A last-word write with no staged word for the same entry took
        whatever first word was staged. Writing only entry 3's last word
@@ -162,7 +162,7 @@ untested.
        entry keeps the entry's own first word. The staging survives
        ``rst_n`` and is dropped by ``reg_rst_n``.
      - ``test=registers``
-     - not run yet
+     - passed (``runs/function.rst``)
    * - 12
      - Choosing the lane count by trial-synthesis cell count would allow 8
        to 15 lanes. A slice then takes a quad only every other cycle, so
@@ -172,7 +172,7 @@ untested.
      - Lane count fixed at 16. The cell count is recorded and does not set
        it. The 300,000 cells of the requirements are an estimate.
      - ``test=workload`` (``same_position_gap_cycles``), ``test=forward``
-     - not run yet
+     - passed, gap of 1 cycle (``runs/function.rst``)
    * - 13
      - A tile of 2,048 spread quads lasts 512 cycles, but a loaded and
        flushed swap takes about 530 (drain, 512 load beats, tail), so ports
@@ -182,7 +182,7 @@ untested.
        (576 cycles), and the stall figure is measured over such tiles.
      - ``test=workload`` (``tile_swap_stall_cycles`` over tiles of 2,304
        quads)
-     - not run yet
+     - passed, no stall (``runs/function.rst``)
 
 The review also worked through the following and found them within budget:
 the forwarding window of one to three cycles and its sources, the merge
@@ -191,5 +191,5 @@ stage each for distribution and merge), the SRAM read path in cycle 7 (about
 460 ps, on the macro's typical-only view), and the top's distribution and
 merge wires (150 to 200 ps for about 400 um at SS). These are estimates
 until the placed and routed runs above replace them. The forwarding window
-and its sources are also covered by ``test=forward`` and by the slice
-pipeline model (``make model``), neither run yet.
+and its sources are also covered by ``test=forward``, which passes, and by
+the slice pipeline model (``make model``).
