@@ -21,10 +21,10 @@ define synthesize
 	  || { tail -n 30 $(5); exit 1; }
 endef
 
-# layout SCRIPT,IN,OUT_DIR,LOG[,MORE_ENVIRONMENT]
+# layout SCRIPT,IN,OUT_DIR,LOG[,MORE_ENVIRONMENT[,THREADS]]
 define layout
 	mkdir -p $(3)
 	KIT_DIR=$(KIT_DIR) FLOW_IN=$(2) FLOW_OUT=$(3) FLOW_HOOK=$(FLOW_HOOK) $(5) \
-	  flock $(3)/.lock -c '$(LAYPNR) -exit -no_splash -threads $(FLOW_THREADS) $(1) > $(4) 2>&1' \
+	  flock $(3)/.lock -c '$(LAYPNR) -exit -no_splash -threads $(or $(6),$(FLOW_THREADS)) $(1) > $(4) 2>&1' \
 	  || { tail -n 30 $(4); exit 1; }
 endef

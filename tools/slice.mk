@@ -28,13 +28,35 @@ $(SLICE_DIR)/stamps/place: FORCE $(SLICE_FLOORPLAN)
 $(SLICE_PLACE): $(SLICE_DIR)/stamps/place
 	$(call layout,flow/slice/place.tcl,$(SLICE_FLOORPLAN),$(SLICE_DIR)/place,$(SLICE_DIR)/place/place.log)
 
-# Views for the top: the abstract, and a timing model a corner, each in a session of its own
-$(SLICE_DIR)/stamps/views: FORCE $(SLICE_PLACE)
-	@scripts/stamp.sh $@ $(SLICE_PLACE) flow/slice/views.tcl $(SLICE_FUNC_SDC) \
+# Clock tree and repair at both corners
+$(SLICE_DIR)/stamps/cts: FORCE $(SLICE_PLACE)
+	@scripts/stamp.sh $@ $(SLICE_PLACE) flow/slice/cts.tcl flow/common/clock.tcl $(SLICE_FUNC_SDC) \
+	  /opt/signoff/sdc.tcl $(SLICE_SCRIPTS) $(KIT_MANIFEST) -- $(LAYPNR_VERSION) $(FLOW_THREADS)
+
+$(SLICE_CTS): $(SLICE_DIR)/stamps/cts
+	$(call layout,flow/slice/cts.tcl,$(SLICE_PLACE),$(SLICE_DIR)/cts,$(SLICE_DIR)/cts/cts.log)
+
+# Global and detailed routing, fillers
+# The detailed router takes most of the flow's time and runs on more threads.
+ROUTE_THREADS ?= 8
+
+$(SLICE_DIR)/stamps/route: FORCE $(SLICE_CTS)
+	@scripts/stamp.sh $@ $(SLICE_CTS) flow/slice/route.tcl $(SLICE_FUNC_SDC) $(SLICE_SHIFT_SDC) /opt/signoff/sdc.tcl \
+	  $(SLICE_SCRIPTS) $(KIT_MANIFEST) -- $(LAYPNR_VERSION) $(ROUTE_THREADS)
+
+$(SLICE_ROUTE): $(SLICE_DIR)/stamps/route
+	$(call layout,flow/slice/route.tcl,$(SLICE_CTS),$(SLICE_DIR)/route,$(SLICE_DIR)/route/route.log,,$(ROUTE_THREADS))
+
+$(SLICE_ROUTE_DEF): $(SLICE_ROUTE)
+
+# Views for the top: the abstract, netlist and constraints, and a timing model and SPEF a corner,
+# each in a session of its own
+$(SLICE_DIR)/stamps/views: FORCE $(SLICE_ROUTE)
+	@scripts/stamp.sh $@ $(SLICE_ROUTE) flow/slice/views.tcl $(SLICE_FUNC_SDC) /opt/signoff/sdc.tcl \
 	  $(SLICE_SCRIPTS) $(KIT_MANIFEST) -- $(LAYPNR_VERSION)
 
 $(SLICE_DIR)/views/zs_slice.lef: $(SLICE_DIR)/stamps/views
-	$(call layout,flow/slice/views.tcl,$(SLICE_PLACE),$(SLICE_DIR)/views,$(SLICE_DIR)/views/abstract.log,FLOW_VIEW=abstract)
+	$(call layout,flow/slice/views.tcl,$(SLICE_ROUTE),$(SLICE_DIR)/views,$(SLICE_DIR)/views/abstract.log,FLOW_VIEW=abstract)
 
 $(SLICE_DIR)/views/zs_slice_%.lib: $(SLICE_DIR)/stamps/views
-	$(call layout,flow/slice/views.tcl,$(SLICE_PLACE),$(SLICE_DIR)/views,$(SLICE_DIR)/views/$*.log,FLOW_VIEW=$*)
+	$(call layout,flow/slice/views.tcl,$(SLICE_ROUTE),$(SLICE_DIR)/views,$(SLICE_DIR)/views/$*.log,FLOW_VIEW=$*)
