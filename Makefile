@@ -15,6 +15,10 @@ SLICE_PINS := flow/pins/zs_slice.pins
 SLICE_NETLIST := $(SLICE_DIR)/synth/zs_slice.synth.v
 SLICE_FLOORPLAN := $(SLICE_DIR)/floorplan/zs_slice.floorplan.odb
 SLICE_PLACE := $(SLICE_DIR)/place/zs_slice.place.odb
+SLICE_CTS := $(SLICE_DIR)/cts/zs_slice.cts.odb
+SLICE_ROUTE := $(SLICE_DIR)/route/zs_slice.route.odb
+SLICE_ROUTE_DEF := $(SLICE_DIR)/route/zs_slice.route.def
+SLICE_GDS := $(SLICE_DIR)/gds/zs_slice.gds
 SLICE_VIEWS := $(SLICE_DIR)/views/zs_slice.lef $(foreach corner,ss ff tt,$(SLICE_DIR)/views/zs_slice_$(corner).lib)
 
 # RTL of the slice from its design file; simulation models of kit cells are left out
@@ -24,11 +28,12 @@ OPENROAD ?= openroad
 
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
-.PHONY: all ci FORCE kit synth floorplan place views check picture early \
-  slice-synth slice-floorplan slice-place slice-views slice-check slice-picture slice-early
+.PHONY: all ci FORCE kit synth floorplan place cts route gds views check picture early \
+  slice-synth slice-floorplan slice-place slice-cts slice-route slice-gds slice-views slice-check \
+  slice-picture slice-early slice-signoff
 
 # Results of every level; each level's include adds its own
-ALL_RESULTS := slice-views slice-check slice-picture
+ALL_RESULTS := slice-views slice-gds slice-check slice-picture
 
 include tools/flow.mk
 include $(filter-out tools/flow.mk,$(sort $(wildcard tools/*.mk)))
@@ -49,12 +54,34 @@ kit: $(KIT_MANIFEST)
 slice-synth: $(SLICE_NETLIST)
 slice-floorplan: $(SLICE_FLOORPLAN)
 slice-place: $(SLICE_PLACE)
+slice-cts: $(SLICE_CTS)
+slice-route: $(SLICE_ROUTE)
+slice-gds: $(SLICE_GDS)
 slice-views: $(SLICE_VIEWS)
 
 synth: slice-synth
 floorplan: slice-floorplan
 place: slice-place
+cts: slice-cts
+route: slice-route
+gds: slice-gds
 views: slice-views
+
+# GDS of the routed slice with the kit's cell layouts
+# The fakeregfile has no layout in the kit and stays an empty cell.
+SLICE_GDS_LEFS := $(abspath $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach tag,L SL R,$(KIT_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) $(KIT_DIR)/lef/fakeregfile_64x64.lef)
+SLICE_GDS_CELLS := $(foreach tag,L SL R,$(KIT_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+$(SLICE_DIR)/stamps/gds: FORCE $(SLICE_ROUTE)
+	@scripts/stamp.sh $@ $(SLICE_ROUTE_DEF) flow/common/gds.py $(KIT_MANIFEST)
+
+$(SLICE_GDS): $(SLICE_DIR)/stamps/gds
+	mkdir -p $(dir $@)
+	klayout -zz -r flow/common/gds.py -rd def_file=$(SLICE_ROUTE_DEF) -rd top=zs_slice \
+	  -rd tech=$(KIT_DIR)/KLayout/asap7.lyt -rd lefs="$(SLICE_GDS_LEFS)" -rd cells="$(SLICE_GDS_CELLS)" \
+	  -rd empty='^fakeregfile_64x64$$' -rd withdrawn=fakeregfile_128x64 -rd out=$@ \
+	  > $(SLICE_DIR)/gds/gds.log 2>&1 || { tail -n 20 $(SLICE_DIR)/gds/gds.log; exit 1; }
 
 # Floorplan and scan targets on the placed slice
 slice-check: $(SLICE_PLACE)
@@ -84,6 +111,10 @@ slice-early: $(SLICE_PLACE)
 	signoff run signoff/zs_slice.toml --early $(SLICE_DIR)/place/zs_slice.place.def --out $(BUILD)/signoff/zs_slice.early
 
 early: slice-early
+
+# Sign-off of the routed slice
+slice-signoff: $(SLICE_ROUTE) $(SLICE_GDS)
+	signoff run signoff/zs_slice.toml --out $(SLICE_DIR)/signoff
 
 ci:
 	bash scripts/ci.sh

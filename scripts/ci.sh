@@ -35,6 +35,8 @@ signoff_step slice-design build/ci/slice-design signoff/zs_slice.toml --only loc
 step slice-flow make slice-place
 signoff_step slice-early build/ci/slice-early signoff/zs_slice.toml --early build/slice/place/zs_slice.place.def
 step slice-floorplan-check make slice-check
+step slice-route make slice-route
+step slice-gds make slice-gds
 step slice-views make slice-views
 step top-flow make top-place
 signoff_step top-early build/ci/top-early signoff/zs_top.toml --early build/top/place/zs_top.place.def

@@ -3,7 +3,8 @@ design = "designs/zs_slice.json"
 
 [files]
 synth = "build/slice/synth/zs_slice.synth.v"
-def = "build/slice/place/zs_slice.place.def"
+def = "build/slice/route/zs_slice.route.def"
+gds = "build/slice/gds/zs_slice.gds"
 
 [[mode]]
 name = "func"

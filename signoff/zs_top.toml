@@ -21,7 +21,7 @@ model = ["sim/fakeregfile_64x64.sv"]
 [[macro]]
 name = "zs_slice"
 lef = "build/slice/views/zs_slice.lef"
-gds = "build/slice/final/zs_slice.gds"
+gds = "build/slice/gds/zs_slice.gds"
 lib = { slow = "build/slice/views/zs_slice_ss.lib", fast = "build/slice/views/zs_slice_ff.lib", typical = "build/slice/views/zs_slice_tt.lib" }
 
 [[inserted]]

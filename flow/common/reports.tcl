@@ -10,6 +10,21 @@ proc reports::timing {stage} {
     {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 }
 
+proc reports::hold {stage} {
+  stage::report $stage.hold.rpt \
+    {report_checks -path_delay min -group_path_count 10 -fields {slew capacitance fanout} -digits 1} \
+    {report_worst_slack -min -digits 1} \
+    {report_tns -min -digits 1}
+}
+
+proc reports::clock {stage} {
+  stage::report $stage.clock.rpt \
+    {report_clock_skew -scenes ss -digits 1} \
+    {report_clock_skew -hold -scenes ff -digits 1} \
+    {report_clock_latency -scenes ss -digits 1} \
+    {report_clock_latency -scenes ff -digits 1}
+}
+
 proc reports::cell_kind {master} {
   set name [$master getName]
   if {[$master isBlock]} {
@@ -18,7 +33,8 @@ proc reports::cell_kind {master} {
   switch -glob -- $name {
     SDF* - DFF* - DHL* - DLL* { return flop }
     ICG* { return clock_gate }
-    TAPCELL* - FILLER* - DECAP* { return physical }
+    FILLER* { return filler }
+    TAPCELL* - DECAP* { return physical }
     BUF* - HB* { return buffer }
     INV* { return inverter }
     TIE* { return tie }
@@ -40,7 +56,7 @@ proc reports::cells {stage} {
     incr count($kind)
     set cell_area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     set area($kind) [expr {[info exists area($kind)] ? $area($kind) + $cell_area : $cell_area}]
-    if {$kind ni {macro physical} && [regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> tag]} {
+    if {$kind ni {macro physical filler} && [regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> tag]} {
       incr flavour($tag)
       incr logic_cells
     }
@@ -48,8 +64,11 @@ proc reports::cells {stage} {
   set core [$block getCoreArea]
   set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
   set placed_area 0.0
+  # Fillers only close the rows and count as free space.
   foreach kind [array names area] {
-    set placed_area [expr {$placed_area + $area($kind)}]
+    if {$kind ne "filler"} {
+      set placed_area [expr {$placed_area + $area($kind)}]
+    }
   }
   set channel [open $stage::out/reports/$stage.cells.rpt w]
   puts $channel [format "%-12s %8s %12s" kind cells area_um2]

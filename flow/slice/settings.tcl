@@ -2,6 +2,7 @@
 
 set design zs_slice
 set func_sdc constraints/zs_slice.func.sdc
+set shift_sdc constraints/zs_slice.shift.sdc
 
 # Cells
 # Repairs keep off the weak xp cells, as synthesis does, and off flops without a scan twin.
@@ -52,6 +53,11 @@ set pdn_m6_spacing 0.096
 set pdn_m6_pitch 5.4
 set pdn_m6_offset 0.513
 set pdn_pin_layer M6
+# M5 straps over the macros, clear of the pin edge by the offset
+set pdn_macro_m5_width 0.12
+set pdn_macro_m5_spacing 0.072
+set pdn_macro_m5_pitch 1.344
+set pdn_macro_m5_offset 0.6
 
 # Pins
 # Inputs on the west edge, outputs on the east edge, in the order of the pin file. Horizontal
@@ -70,6 +76,41 @@ set route_adjustment 0.25
 
 # Placement
 set place_density 0.62
+
+# Clock tree
+# Buffers are LVT, which has no share limit. The slew aim is at SS, where 55 ps leaves the
+# typical corner well under its 60 ps limit at the clock pins.
+set cts_wire_layer M5
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_max_skew 25
+set cts_max_slew 55
+
+# Macro clock taps
+# The macros' read and write clocks hang on a trunk net about 40 ps ahead of the registers'
+# mean arrival at FF, which meets the macros' input hold with few delay cells.
+set macro_clock_pin_names {rclk wclk}
+set macro_clock_corner ff
+set macro_clock_advance 40
+set macro_tap_window 6
+set macro_clock_buffer BUFx4_ASAP7_75t_L
+
+# Repair after the tree
+# Hold keeps 6 ps in hand, as a slice copy reads about that much worse in flat timing at the top.
+set cts_setup_margin 5
+set cts_hold_margin 6
+
+# Routing stage
+set route_congestion_iterations 50
+set route_setup_margin 5
+set route_hold_margin 4
+# Shift misses hold by a few ps, on input and scan paths. A small margin keeps the repair to
+# those ends, since every ps of margin pads a few hundred more. Sign-off reads the worst of them
+# about 3 ps worse than the flow does.
+set route_shift_hold_margin 2
+set route_end_iteration 64
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # Scan
 # Four chains, stitched by place after the first global placement. A chain never ends on the
