@@ -1,0 +1,5 @@
+# Murphi protocol models, run outside CI
+.PHONY: model
+
+model:
+	$(MAKE) -C model model
