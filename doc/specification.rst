@@ -715,8 +715,8 @@ top-level testbench compares the unit against it. The order of updates at
 one position and the tile-buffer protocol are the unit's main job, so both
 are model-checked in Murphi before their RTL (``make model``). One model
 covers tile sequencing with four ports, two banks, load and flush. The
-other covers the slice pipeline cycle by cycle with its forwarding. Neither
-has been run yet.
+other covers the slice pipeline cycle by cycle with its forwarding. Both
+pass, as *Protocol models* records.
 
 The workload run of the testbench reports four figures. ``quads_per_cycle``
 is taken over a steady window with all four ports busy and no slice
