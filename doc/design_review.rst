@@ -66,7 +66,7 @@ run yet", the fix is untested.
        early. The remaining hold cells are counted in the slice's size.
      - Slice hold at FF with the hold-buffer count after clock tree and
        routing, ``runs/slice_route.rst``
-     - not run yet
+     - passed: hold +6.7 ps at FF, no hold buffer on a macro pin
    * - 4
      - A toggle crossing on the register port breaks when one domain is
        reset alone. After ``rst_n`` alone, following an odd number of
@@ -139,8 +139,8 @@ run yet", the fix is untested.
        a 40 um pitch, each spread over its pad, stated in *Integration
        notes*.
      - Static drop at both levels with the workload's power,
-       ``runs/slice_ir.rst`` and ``runs/top_ir.rst``
-     - not run yet
+       ``runs/slice_route.rst`` (slice) and a top run still to come
+     - slice 0.58% against 0.5%, open; top not run yet
    * - 10
      - The forwarding loop was estimated at 400 ps. With the kit's scan flop
        (73 to 94 ps clock to output at SS) and a 24-bit compare with
@@ -150,7 +150,7 @@ run yet", the fix is untested.
      - Worst path of the loop after placement at SS,
        ``runs/slice_place.rst``, then after routing,
        ``runs/slice_route.rst``
-     - +36.6 ps at placement; routing not run yet
+     - +36.6 ps at placement, +30.0 ps routed (``runs/slice_route.rst``)
    * - 11
      - A last-word write with no staged word for the same entry took
        whatever first word was staged. Writing only entry 3's last word

@@ -4,8 +4,8 @@ Runs
 One row for each run that decided something. Slack is at SS with 5% OCV
 and 20 ps setup uncertainty; before the clock tree, clocks are ideal and
 wires estimated. Overflow is the layout tool's global route of the placed
-design. Hold, DRC and the full sign-off need a routed design, which no run
-has reached yet.
+design. Hold, DRC and the full sign-off need a routed design, which only the
+slice has reached.
 
 .. list-table::
    :header-rows: 1
@@ -64,6 +64,15 @@ has reached yet.
      - 19
      - not run
      - 430 x 559 um die, 46.9%
+   * - ``slice_route`` whole sign-off
+     - 07c22e4
+     - GDS, sign-off
+     - +30.0
+     - 0
+     - +6.7 ps at FF
+     - 2,060 over reserve, none over capacity
+     - 0
+     - 12,055 um2 core, 67.8%
    * - ``function`` (bench, mutants)
      - 6e69961
      - RTL simulation
@@ -74,4 +83,5 @@ has reached yet.
      - 
      - 4.000 quads a cycle, 10 cycles latency
 
-Records: ``slice_place.rst``, ``top_place.rst``, ``function.rst``.
+Records: ``slice_place.rst``, ``slice_route.rst``, ``top_place.rst``,
+``function.rst``.
