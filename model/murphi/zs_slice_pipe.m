@@ -99,7 +99,7 @@ var
   reference_clear: array [bank_t] of data_t;
 
 
--- Helpers
+-- Sample and stage queries
 
 function effective(sample: sample_t; value: data_t): data_t;
 begin
@@ -155,11 +155,21 @@ var
   count: 0..5;
 begin
   count := 0;
-  if input_stage.valid then count := count + 1; end;
-  if address_stage.valid then count := count + 1; end;
-  if read_stage.valid then count := count + 1; end;
-  if data_stage.valid then count := count + 1; end;
-  if result_stage.valid then count := count + 1; end;
+  if input_stage.valid then
+    count := count + 1;
+  end;
+  if address_stage.valid then
+    count := count + 1;
+  end;
+  if read_stage.valid then
+    count := count + 1;
+  end;
+  if data_stage.valid then
+    count := count + 1;
+  end;
+  if result_stage.valid then
+    count := count + 1;
+  end;
   return count;
 end;
 
@@ -168,11 +178,21 @@ var
   count: 0..5;
 begin
   count := 0;
-  if flush_input.valid then count := count + 1; end;
-  if flush_address.valid then count := count + 1; end;
-  if flush_read.valid then count := count + 1; end;
-  if flush_data.valid then count := count + 1; end;
-  if flush_output.valid then count := count + 1; end;
+  if flush_input.valid then
+    count := count + 1;
+  end;
+  if flush_address.valid then
+    count := count + 1;
+  end;
+  if flush_read.valid then
+    count := count + 1;
+  end;
+  if flush_data.valid then
+    count := count + 1;
+  end;
+  if flush_output.valid then
+    count := count + 1;
+  end;
   return count;
 end;
 

@@ -344,7 +344,7 @@ begin
   return false;
 end;
 
--- Queue helpers
+-- Queues
 
 -- Ports 2 and 3 carry markers alone and are interchangeable, so they are
 -- kept in tile order.
