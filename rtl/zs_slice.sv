@@ -63,6 +63,19 @@ module zs_slice
   localparam int FROM_DELAY2 = 3;
 
   // Scan chains are stitched after synthesis
+  // Assertion guard: the bank-port checks below judge the pipeline only
+  // once a reset has acted on it. Before the first reset the registers hold
+  // their power-up state, and at the top the slice's reset arrives through
+  // distribution stages that are themselves unknown until the pin's reset
+  // reaches them. Read by the assertions alone, so synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   logic unused_bits;
 
   assign scan_out = '0;
@@ -479,10 +492,11 @@ module zs_slice
     assign clear_write = addr_clear_valid & (addr_clear_bank == 1'(b));
     assign data_write_addr = load_write ? addr_load_index : result_quad_index;
 
-    // One reader and one writer a cycle per bank, kept by the top
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(quad_read & flush_read));
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(quad_write & (load_write | clear_write)));
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(load_write & clear_write));
+    // One reader and one writer a cycle per bank, kept by the top, from the
+    // first reset on
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(quad_read & flush_read));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(quad_write & (load_write | clear_write)));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(load_write & clear_write));
 
     // Data macros, two columns each
     for (genvar m = 0; m < DATA_MACROS; m++) begin : g_data
