@@ -5,6 +5,7 @@ source flow/common/kit.tcl
 source flow/common/stage.tcl
 source flow/common/reports.tcl
 source flow/common/clock.tcl
+source flow/common/vias.tcl
 
 # The tree is built, so the port budgets count from the registers' mean clock arrival.
 set ::clock_tree_built 1
@@ -60,6 +61,12 @@ repair_routed_timing -hold_margin $route_shift_hold_margin \
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 check_antennas
+
+# Supply via pads over the macros: pdngen makes them as tall as the macros' 0.096 um M4 bars,
+# and they are cut to three M4 widths, 0.072 um (flow/common/vias.tcl).
+if {[vias::trim_macro_pads $macro_master M4 0.096 0.072] == 0} {
+  error "route: no supply via over $macro_master was trimmed"
+}
 
 # Fillers
 filler_placement $filler_cells
