@@ -31,6 +31,20 @@ puts "place: scan chain lengths by chain $lengths"
 # scan_en is under case analysis in functional mode, and only -case_ports gives it a tree.
 estimate_parasitics -placement
 buffer_ports
+# Every port keeps a buffer: timing repair removes buffers that it finds needless, and an
+# earlier run lost the buffers of two inputs that way, leaving them wired straight to logic.
+set port_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} continue
+  set inst [[lindex $iterms 0] getInst]
+  if {![regexp {^BUFx} [[$inst getMaster] getName]]} continue
+  $inst setDoNotTouch 1
+  incr port_buffers
+}
+puts "place: $port_buffers port buffers held"
 repair_design -case_ports
 
 # Legal placement

@@ -60,15 +60,24 @@ detailed_route -bottom_routing_layer $route_layer_min -top_routing_layer $route_
   -output_drc $stage::out/reports/route_drc.rpt -droute_end_iter $route_end_iteration
 
 # Shift mode hold
-# Shift gives the data and scan inputs no minimum delay, where the functional mode gives them
-# some, so their hold is repaired once more under the shift constraints on extracted wires. The
-# functional constraints are then read again and replace them.
+# The scan inputs are constrained in shift alone, so their hold is repaired under the shift
+# constraints on extracted wires. The data inputs are left out: both modes give them no
+# minimum delay, the functional repair has served them, and here, with the case lifted, their
+# budgets count from another reference register, so their paths were padded again: qin3_mark
+# to qin_ready got three more delay cells, and sign-off then read 55 ps of hold slack there in
+# both modes where setup missed by 140 ps. The functional constraints are then read again.
 read_sdc $shift_sdc
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports $case_ports]
+set shift_data_inputs {}
+foreach port [all_inputs] {
+  if {![regexp {^(scan_in|clk$|reg_clk$)} [get_full_name $port]]} { lappend shift_data_inputs $port }
+}
+set_false_path -hold -from $shift_data_inputs
 repair_routed_timing -hold_margin $route_shift_hold_margin \
   -extract_args [list -ext_model_file $kit::dir/rcx_patterns.rules] \
   -route_args [list -bottom_routing_layer $route_layer_min -top_routing_layer $route_layer_max]
+unset_path_exceptions -hold -from $shift_data_inputs
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 check_antennas
