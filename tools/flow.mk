@@ -10,6 +10,8 @@ LAYPNR_VERSION := $(shell $(LAYPNR) -version 2>/dev/null | head -n 1 | tr ' ' '_
 
 # Settings of the layout tool's own, sourced by each layout stage
 FLOW_HOOK := tools/laypnr_hooks.tcl
+# laypnr's own steps in the route stages
+FLOW_ROUTE_STEPS := tools/laypnr_route.tcl
 
 # Each stage holds a lock on its folder, so that two make runs in one build folder take turns
 # instead of writing the same files at once.

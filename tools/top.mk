@@ -67,12 +67,12 @@ $(TOP_CTS): $(TOP_DIR)/stamps/cts
 
 # Global and detailed routing, fillers, the routed netlist and its parasitics
 $(TOP_DIR)/stamps/route: FORCE $(TOP_CTS)
-	@scripts/stamp.sh $@ $(TOP_CTS) flow/top/route.tcl flow/common/clock.tcl $(TOP_FUNC_SDC) constraints/zs_top.shift.sdc \
+	@scripts/stamp.sh $@ $(TOP_CTS) flow/top/route.tcl flow/common/clock.tcl $(FLOW_ROUTE_STEPS) $(TOP_FUNC_SDC) constraints/zs_top.shift.sdc \
 	  /opt/signoff/sdc.tcl $(TOP_SCRIPTS) $(TOP_SLICE_LIB_SS) $(TOP_SLICE_LIB_FF) $(KIT_MANIFEST) \
 	  -- $(LAYPNR_VERSION) $(ROUTE_THREADS)
 
 $(TOP_ROUTE): $(TOP_DIR)/stamps/route
-	$(call layout,flow/top/route.tcl,$(TOP_CTS),$(TOP_DIR)/route,$(TOP_DIR)/route/route.log,$(TOP_LAYOUT_VIEWS),$(ROUTE_THREADS))
+	$(call layout,flow/top/route.tcl,$(TOP_CTS),$(TOP_DIR)/route,$(TOP_DIR)/route/route.log,$(TOP_LAYOUT_VIEWS) FLOW_ROUTE_STEPS=$(FLOW_ROUTE_STEPS),$(ROUTE_THREADS))
 
 $(TOP_ROUTE_DEF): $(TOP_ROUTE)
 
