@@ -5,6 +5,12 @@ source flow/common/kit.tcl
 source flow/common/stage.tcl
 source flow/common/reports.tcl
 source flow/common/clock.tcl
+# The routed hold repair is the place-and-route tool's own step, defined in the file that
+# FLOW_ROUTE_STEPS names.
+if {![info exists ::env(FLOW_ROUTE_STEPS)] || $::env(FLOW_ROUTE_STEPS) eq ""} {
+  error "route: FLOW_ROUTE_STEPS names no file for the routed hold repair"
+}
+source $::env(FLOW_ROUTE_STEPS)
 
 # The trees are built, so the port budgets count from the registers' mean clock arrival.
 set ::clock_tree_built 1
@@ -74,9 +80,8 @@ foreach port [all_inputs] {
   if {![regexp {^(scan_in|clk$|reg_clk$)} [get_full_name $port]]} { lappend shift_data_inputs $port }
 }
 set_false_path -hold -from $shift_data_inputs
-repair_routed_timing -hold_margin $route_shift_hold_margin \
-  -extract_args [list -ext_model_file $kit::dir/rcx_patterns.rules] \
-  -route_args [list -bottom_routing_layer $route_layer_min -top_routing_layer $route_layer_max]
+route::repair_hold_on_extracted $route_shift_hold_margin $kit::dir/rcx_patterns.rules \
+  $route_layer_min $route_layer_max
 unset_path_exceptions -hold -from $shift_data_inputs
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
