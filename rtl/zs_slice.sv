@@ -67,11 +67,16 @@ module zs_slice
   // once a reset has acted on it. Before the first reset the registers hold
   // their power-up state, and at the top the slice's reset arrives through
   // distribution stages that are themselves unknown until the pin's reset
-  // reaches them. Read by the assertions alone, so synthesis removes it.
+  // reaches them. Test mode clears the guard: scan shifting drives the
+  // slice's inputs and reset from the top's chains, so the pipeline is
+  // unknown again until the next functional reset. Read by the assertions
+  // alone, so synthesis removes it.
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (test_mode) begin
+      reset_seen <= 1'b0;
+    end else if (!rst_n) begin
       reset_seen <= 1'b1;
     end
   end
