@@ -2,10 +2,18 @@
 
 namespace eval route {}
 
-# Hold repair on wires extracted with the kit's rules, after detailed routing: laypnr's
-# repair_routed_timing inserts the delay cells and routes them, round by round.
-proc route::repair_hold_on_extracted {margin rules layer_min layer_max} {
-  repair_routed_timing -hold_margin $margin \
+# Repair on wires extracted with the kit's rules, after detailed routing: laypnr's
+# repair_routed_timing repairs setup, hold and the electrical limits, routes and extracts
+# again, round by round, and undoes a round that made things worse. With effort "all", a
+# round is kept for any gain, and a narrow setup miss may move late registers' clocks.
+proc route::repair_on_extracted {hold_margin rules layer_min layer_max {effort normal}} {
+  set options [list -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $rules] \
-    -route_args [list -bottom_routing_layer $layer_min -top_routing_layer $layer_max]
+    -route_args [list -bottom_routing_layer $layer_min -top_routing_layer $layer_max]]
+  switch -- $effort {
+    normal {}
+    all { lappend options -all_gains }
+    default { error "route: effort $effort is neither normal nor all" }
+  }
+  repair_routed_timing {*}$options
 }
