@@ -5,10 +5,10 @@ source flow/common/kit.tcl
 source flow/common/stage.tcl
 source flow/common/reports.tcl
 source flow/common/clock.tcl
-# The routed hold repair is the place-and-route tool's own step, defined in the file that
-# FLOW_ROUTE_STEPS names.
+# The repair on routed, extracted wires is the place-and-route tool's own step, defined in
+# the file that FLOW_ROUTE_STEPS names.
 if {![info exists ::env(FLOW_ROUTE_STEPS)] || $::env(FLOW_ROUTE_STEPS) eq ""} {
-  error "route: FLOW_ROUTE_STEPS names no file for the routed hold repair"
+  error "route: FLOW_ROUTE_STEPS names no file for the routed repair"
 }
 source $::env(FLOW_ROUTE_STEPS)
 source flow/common/vias.tcl
@@ -61,7 +61,7 @@ detailed_route -bottom_routing_layer $route_layer_min -top_routing_layer $route_
 read_sdc $shift_sdc
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports $case_ports]
-route::repair_hold_on_extracted $route_shift_hold_margin $kit::dir/rcx_patterns.rules \
+route::repair_on_extracted $route_shift_hold_margin $kit::dir/rcx_patterns.rules \
   $route_layer_min $route_layer_max
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]

@@ -5,10 +5,10 @@ source flow/common/kit.tcl
 source flow/common/stage.tcl
 source flow/common/reports.tcl
 source flow/common/clock.tcl
-# The routed hold repair is the place-and-route tool's own step, defined in the file that
-# FLOW_ROUTE_STEPS names.
+# The repair on routed, extracted wires is the place-and-route tool's own step, defined in
+# the file that FLOW_ROUTE_STEPS names.
 if {![info exists ::env(FLOW_ROUTE_STEPS)] || $::env(FLOW_ROUTE_STEPS) eq ""} {
-  error "route: FLOW_ROUTE_STEPS names no file for the routed hold repair"
+  error "route: FLOW_ROUTE_STEPS names no file for the routed repair"
 }
 source $::env(FLOW_ROUTE_STEPS)
 
@@ -65,10 +65,17 @@ reports::hold groute
 detailed_route -bottom_routing_layer $route_layer_min -top_routing_layer $route_layer_max \
   -output_drc $stage::out/reports/route_drc.rpt -droute_end_iter $route_end_iteration
 
+# Functional repair on extracted wires
+# Setup, hold and limits, routed round by round. Global-route estimates read the short input
+# paths better than the extracted wires do: without this step the routed top missed hold by up
+# to 11.6 ps on data inputs. The hold margin is 8 ps, since on one such path sign-off read 5 ps
+# less hold slack than this stage. The port paths miss setup narrowly, so every gain is kept.
+route::repair_on_extracted 8 $kit::dir/rcx_patterns.rules $route_layer_min $route_layer_max all
+
 # Shift mode hold
 # The scan inputs are constrained in shift alone, so their hold is repaired under the shift
 # constraints on extracted wires. The data inputs are left out: both modes give them no
-# minimum delay, the functional repair has served them, and here, with the case lifted, their
+# minimum delay, the functional repair above has served them, and here, with the case lifted, their
 # budgets count from another reference register, so their paths were padded again: qin3_mark
 # to qin_ready got three more delay cells, and sign-off then read 55 ps of hold slack there in
 # both modes where setup missed by 140 ps. The functional constraints are then read again.
@@ -80,7 +87,7 @@ foreach port [all_inputs] {
   if {![regexp {^(scan_in|clk$|reg_clk$)} [get_full_name $port]]} { lappend shift_data_inputs $port }
 }
 set_false_path -hold -from $shift_data_inputs
-route::repair_hold_on_extracted $route_shift_hold_margin $kit::dir/rcx_patterns.rules \
+route::repair_on_extracted $route_shift_hold_margin $kit::dir/rcx_patterns.rules \
   $route_layer_min $route_layer_max
 unset_path_exceptions -hold -from $shift_data_inputs
 read_sdc $func_sdc
