@@ -143,3 +143,10 @@ ci:
 	bash scripts/ci.sh
 
 FORCE:
+
+# The top's pictures as committed in runs/, scaled down to 420 pixels wide (ImageMagick), with no
+# time stamps in the files
+.PHONY: runs-pictures
+runs-pictures: top-picture
+	convert $(TOP_DIR)/place/zs_top.placement.png -resize 420x -strip -define png:exclude-chunks=date,time runs/top_route.png
+	convert $(TOP_DIR)/place/zs_top.congestion.png -resize 420x -strip -define png:exclude-chunks=date,time runs/top_route_congestion.png

@@ -86,7 +86,9 @@ configuration first ran only the workload, and 25 of 30 mutants were caught
 against a bar of 26. It now runs all twelve tests, and the slice's whole
 sign-off run (``runs/slice_route.rst``) caught 30 of 30 over all modules and
 19 of 20 in control logic. The survivor keeps ``delay1_quad_valid`` out of
-the slice reset (``rtl/zs_slice.sv`` line 656). That register takes the
+the slice reset (``rtl/zs_slice.sv`` line 675 since the assertion guard
+was added; the rebuilt slice's run in ``runs/slice_route.rst`` drew the
+same survivor). That register takes the
 previous stage's valid every cycle, and the previous stages are reset, so
 it clears one cycle into any reset. Every reset that the interface allows
 lasts far longer, so no legal input shows the difference; we list it as a

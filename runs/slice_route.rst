@@ -133,3 +133,44 @@ Not run
 -------
 
 An ECO stage; the slice meets timing without one.
+
+Supply via pads and the assertion guard (run of record)
+-------------------------------------------------------
+
+Two changes came from the top's sign-off, and the slice was rebuilt and
+signed off again with the scripts and RTL of commit 4e6fdd0 (a whole
+``signoff run --record``, 27 checks, SIGNOFF PASS).
+
+* The vias that join each macro's 0.096 um M4 supply bars to the M5 straps
+  above had M4 pads as tall as the bars, which breaks M4.W.3 (an even
+  multiple of the M4 width) wherever the pad stands alone. The slice's own
+  run does not judge inside a black-box macro, but the top's run found 3,565
+  such markers inside the slices. The route stage now places a copy of that
+  via with its M4 pad cut to 0.072 um (``flow/common/vias.tcl``; 3,996 vias,
+  all over macros). The routing itself is unchanged, and so are the views.
+* The slice RTL's bank-port assertions now start at the first reset and
+  stop in test mode, since at the top the slice's reset and inputs come
+  from registers that are unknown before the first reset and shifted in
+  test mode. The synthesised netlist is byte-identical to the one before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup, hold
+     - +34.0 ps at SS, +8.0 ps at FF (24,518 endpoints)
+   * - IR drop
+     - 0.38% on VSS, 0.35% on VDD, at the macro clock buffers
+   * - Power
+     - 40.0 mW on the workload
+   * - Mutants
+     - both sets pass; the control-logic survivor is the one listed in
+       ``function.rst``
+   * - DRC
+     - 0 judged markers on 36 of 132 windows; 22,621 markers in the rules
+       that stock blocks break too
+
+A first run of this rebuild lost its DRC step to a stray stop signal sent
+from this workspace; the run above is the complete one.
+
