@@ -4,8 +4,8 @@ Runs
 One row for each run that decided something. Slack is at SS with 5% OCV
 and 20 ps setup uncertainty; before the clock tree, clocks are ideal and
 wires estimated. Overflow is the layout tool's global route of the placed
-design. Hold, DRC and the full sign-off need a routed design, which only the
-slice has reached.
+design. Routed rows give the sign-off command's figures, unless marked flow
+or flat.
 
 .. list-table::
    :header-rows: 1
@@ -83,7 +83,7 @@ slice has reached.
      - 
      - 4.000 quads a cycle, 10 cycles latency
 
-   * - ``slice_route`` rebuilt, run of record
+   * - ``slice_route`` rebuilt
      - b6d485c
      - GDS, sign-off PASS
      - +34.0
@@ -101,7 +101,7 @@ slice has reached.
      - 200 to 1,550 gcell edges over reserve
      - 7,767 to 13,758 markers
      - 430 x 559 to 560 um die
-   * - ``top_route`` run 6, run of record
+   * - ``top_route`` run 6
      - b4e0049
      - GDS, views, sign-off
      - -139.9
@@ -116,6 +116,34 @@ slice has reached.
      - -135.1
      - 
      - -0.98 ps at FF
+     - 
+     - 
+     - 
+
+   * - ``slice_route`` with trimmed supply via pads, run of record
+     - 4e6fdd0
+     - GDS, sign-off PASS
+     - +34.0
+     - 0
+     - +8.0 ps at FF
+     - as before
+     - 0
+     - 12,055 um2 core, 67.6%
+   * - ``top_route`` run 7, run of record
+     - 4e6fdd0
+     - GDS, views, sign-off
+     - +6.5
+     - 0
+     - +7.8 ps at FF
+     - flow setup -43.5 ps at global route
+     - 0
+     - 430.76 x 559.98 um die, 47.6%
+   * - ``top_route`` run 7, flat timing
+     - 4e6fdd0
+     - flat, both levels' netlists and SPEF
+     - -18.5
+     - 
+     - -12.5 ps at FF
      - 
      - 
      - 

@@ -1,12 +1,14 @@
 Top clock trees, routing and first full pass
 ============================================
 
-``make top-route top-gds top-views`` with the scripts of this record's
-commit, against the slice of ``runs/slice_route.rst``, 4 threads for
-placement and the clock stage and 8 for routing. The top reaches GDS with no
-router violation. It does not meet the core clock: the routed top misses by
-up to 135 ps in flat timing, all on paths from or to its ports. The sign-off
-figures are in the last section.
+``make top-route top-gds top-views`` with the scripts of commit 4e6fdd0,
+against the slice of ``runs/slice_route.rst`` (its run of record), 4 threads
+for placement and the clock stage and 8 for routing. This is run 7, the run
+of record; run 6 was the first to reach GDS, and its sign-off findings led to
+run 7 (last two sections). The top reaches GDS with no router violation. In
+flat timing it misses setup by 18.5 ps at SS on ``flush_data`` outputs and
+hold by up to 12.5 ps at FF on input-port paths; the top's own sign-off
+figures are in the section on run 7's sign-off.
 
 What it took to route
 ---------------------
@@ -51,10 +53,26 @@ the fix that went into the next one.
      - after the tree +0.1 ps, hold +6.8 ps; stopped to rebuild the slice
        with its test_mode tree repaired
      - 
-   * - 6, this record
+   * - 6, first run to GDS
      - routed with no violation; flow setup -19.5 ps at global route,
-       hold +7.1 ps after routing
-     - 
+       hold +7.1 ps after routing; sign-off setup -139.9 ps at SS on port
+       paths
+     - The port paths carried hold delay cells that sign-off did not ask
+       for: ``qin3_mark`` to ``qin_ready`` had six, and sign-off read 55 ps
+       of hold slack there at FF, in both modes, where setup missed by 140
+       ps. Three came from the route stage's shift-mode hold repair, which
+       lifts the case on ``scan_en`` and ``test_mode`` and times the data
+       inputs from another reference register. That repair now leaves the
+       data inputs out. Timing repair had also removed the port buffers of
+       two inputs; port buffers are now held.
+   * - 7, this record
+     - routed with no violation; hold after routing missed by 11.6 ps on
+       data inputs at first, then the flow's own repair on extracted wires
+       reached setup +1.7 ps and hold +8.7 ps
+     - With the data inputs out of the shift-mode repair, no repair on
+       extracted wires served their hold. A functional repair on extracted
+       wires (setup, hold and limits, every gain kept, 8 ps hold margin)
+       now runs before the shift-mode one.
 
 The scan chains are linked anew after the tree, in the order of its leaf
 clock nets (1,432 leaves for chain 4), because chains in placement order put
@@ -63,6 +81,9 @@ inputs with delay cells.
 
 Figures
 -------
+
+Run 7. Figures marked "flow" are the layout tool's own, with the functional
+constraints loaded at both corners.
 
 .. list-table::
    :header-rows: 1
@@ -73,24 +94,28 @@ Figures
      - 430.758 x 559.980 um (aspect 1.300), channels 10.848 um, west strip
        148.2 um, east strip 60.5 um, north band 32.5 um
    * - Placed, ideal clocks (flow)
-     - +5.7 ps worst setup slack at SS
+     - +12.4 ps worst setup slack at SS; 2,889 port buffers held
    * - After the trees (flow, placement parasitics)
-     - -53.3 ps, TNS -9.6 ns, hold +6.4 ps, 4,645 hold cells
+     - -46.3 ps, TNS -4.7 ns, hold +9.3 ps, 6,222 hold cells
    * - Clock tree of ``clk``
-     - SLVT, latency 301 to 653 ps at SS (slice pins earliest), 1,432 leaf
-       nets after relinking
-   * - Global route after repair
-     - 557 gcell edges over the 0.25 reserve by one track, none over
-       capacity; flow setup -19.5 ps
+     - SLVT, latency 276 to 690 ps at SS (slice pins earliest), chain 4
+       linked anew over 1,436 leaf nets
+   * - Global route after repair (flow)
+     - setup -43.5 ps, all on port paths (``load_valid``, ``qinK_valid``)
    * - Detailed route
-     - 13,166 markers after the first pass, 0 at the end
+     - 13,246 markers after the first pass, 0 after the sixth
+   * - Repair on extracted wires (flow)
+     - routed -28.0 ps setup and -7.7 ps hold; after two kept rounds
+       +1.7 ps and +8.7 ps
+   * - After the shift-mode repair, fillers and a full extraction (flow)
+     - hold +6.1 ps in both modes; setup -2.8 ps on ``flush_data`` outputs
    * - Hold cells in all
-     - 12,953 (4,645 after the tree, 8,308 on global routes)
+     - 16,900
    * - Cells without fillers and taps
-     - 88,897: 35,981 buffers, 21,022 flops, 22,087 logic, 9,653
-       inverters, 142 clock gates
+     - 90,852: 37,982 buffers, 21,022 flops, 22,020 logic, 9,674
+       inverters, 142 clock gates, 12 ties
    * - Threshold mix
-     - SLVT 13.0%, LVT 16.5%, RVT 70.5% of standard cells
+     - SLVT 13.2%, LVT 11.6%, RVT 75.2% of standard cells
    * - Utilization
      - 47.6% of the core with the slices
 
@@ -102,8 +127,8 @@ run and sign-off read each mode in a session of its own.
 Flat timing
 -----------
 
-``make flat-timing`` on the routed top with each slice's routed netlist and
-SPEF, one corner and mode a session.
+``make flat-timing`` on run 7's routed top with each slice's routed netlist
+and SPEF, one corner and mode a session (run 6's figures in brackets).
 
 .. list-table::
    :header-rows: 1
@@ -112,37 +137,45 @@ SPEF, one corner and mode a session.
      - Setup
      - Hold
    * - SS, func
-     - -135.1 ps, 463 endpoints
-     - +18.5 ps
+     - -18.5 ps, 275 endpoints, all ``flush_data`` outputs (-135.1 ps, 463)
+     - -5.2 ps, 3 endpoints in the load stream (+18.5 ps)
    * - SS, shift
      - met
-     - +18.5 ps
+     - -5.2 ps, the same 3 endpoints
    * - FF, func
-     - +107.5 ps
-     - -0.98 ps, 5 endpoints (load data inputs)
+     - +98.0 ps (+107.5 ps)
+     - -12.5 ps, 57 endpoints on input-port paths: 28 ``load_data``
+       registers, the load stream, ``qin3`` ready and the issue logic's age
+       pairs (-0.98 ps, 5)
    * - FF, shift
      - met
-     - -0.98 ps, the same 5 endpoints
+     - -12.5 ps, the same 57 endpoints
 
-The setup misses are all port paths: 373 ``flush_data`` outputs from the
-output slots' select register, the quad valids into the issue logic's age
-pairs and ``qinK_ready``, and ``load_valid`` into the load stream. In the flat
-design the mean clock arrival that the port budgets count from takes in the
-slices' registers as well, so these figures differ from the top's own
-sign-off.
+In the flat design the mean clock arrival that the port budgets count from
+takes in the slices' registers as well, so these figures differ from the
+top's own sign-off, which reads the slices through their timing views: there
+run 7 meets hold at FF by 7.8 ps on the same paths.
 
 Cause of the port misses
 ------------------------
 
-The top's registers sit about 620 ps after the clock port at SS, because the
-tree balances them with the slices' own registers, which come about 275 ps
-after the slice clock pins. A port path has no common clock path with the
-outside, so the 5% derates cost about 60 ps on each, and at FF the same
-derates ask about 50 ps of delay on every input path for hold, which hold
-repair puts on the shared input nets where the setup paths run too. Three
-ways out are open: a slice clock tree with less insertion delay, the slices'
-clock pins on an early tap of the top's tree so that the top's own registers
-need not wait for them, and a register straight behind each input port.
+The top's registers sit about 620 to 700 ps after the clock port at SS,
+because the tree balances them with the slices' own registers, which come
+about 275 ps after the slice clock pins. A port path has no common clock
+path with the outside, so the 5% derates cost about 60 ps on each at SS, and
+at FF they ask for delay on every input path for hold.
+
+Run 6 lost most of its setup to hold padding that sign-off did not need: on
+``qin3_mark`` to ``qin_ready`` sign-off read 55 ps of hold slack at FF in
+both modes, behind six delay cells that cost about 150 ps at SS. Run 7 pads
+input paths only under the functional constraints, on extracted wires, and
+its port paths then close in the flow's own timing; what is left is the
+select register of the flush output slots, which drives 512 output
+multiplexers. Three ways out remain open for the derates themselves: a slice
+clock tree with less insertion delay, the slices' clock pins on an early tap
+of the top's tree so that the top's own registers need not wait for them,
+and a register straight behind each input port. For the flush outputs, an
+earlier clock on the select register is the next step.
 
 Not run here
 ------------
@@ -150,10 +183,10 @@ Not run here
 The equivalence checks of the routed top against the RTL, an ECO stage, and
 the IR drop outside the sign-off command.
 
-Sign-off
---------
+Run 6's sign-off
+----------------
 
-``signoff run signoff/zs_top.toml --record`` on the routed DEF and merged
+``signoff run signoff/zs_top.toml --record`` on run 6's routed DEF and merged
 GDS (commit b4e0049), patience 4. The run had reported these checks when
 the figures were taken, after about 2.5 hours; ir, clocks, sdc, constrained,
 exceptions, routing, macros, levels and record had not yet reported.
@@ -181,3 +214,9 @@ exceptions, routing, macros, levels and record had not yet reported.
 An earlier run on the first GDS found a short at (1.572, 279.960) um, which
 came from merging the slice's GDS by cell name; the merge now copies a
 block's cells as a tree of its own, and lvs passes.
+
+What became of these: the drc markers lay inside the slices, on the pads of
+the vias over the macros' M4 supply bars (fixed in the slice, see
+``runs/slice_route.rst``); the gatesim failure needed the slice assertions
+held off until the first reset and again in test mode; the port buffers are
+held from placement on; and the setup misses led to run 7.
