@@ -220,3 +220,41 @@ the vias over the macros' M4 supply bars (fixed in the slice, see
 ``runs/slice_route.rst``); the gatesim failure needed the slice assertions
 held off until the first reset and again in test mode; the port buffers are
 held from placement on; and the setup misses led to run 7.
+
+Run 7's sign-off
+----------------
+
+``signoff run signoff/zs_top.toml --record`` on run 7's routed DEF and merged
+GDS (commit 4e6fdd0), patience 4, started with the slack row still in
+``signoff/pending``. The run was still going when these figures were taken
+(after about 2 h 45 min); the checks below are all that it had reported.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, size, design, structure, bench, coverage, equiv, rtl
+     - pass
+   * - mutants
+     - pass; survivors as in ``function.rst`` (``stage1`` of the register
+       reset synchroniser, one slice ``result_updated`` term)
+   * - gatesim
+     - pass, 24 of 24 runs on the synthesised and the final netlist
+   * - placement, crossings, lvs, power
+     - pass
+   * - drc
+     - pass on 493 of 2,464 windows; the M4.W.3 markers of run 6 are gone
+
+Not yet reported when the figures were taken: grid, electrical, parasitics,
+slack, corners, ir, clocks, sdc, constrained, exceptions, routing, macros and
+levels. Of these, the run's timing reports were already written for func and
+shift at SS and TT and for shift at FF: setup +6.5 ps at SS and hold +13.3 ps
+at SS, +10.3 ps at TT and +7.8 ps at FF (shift), with func at FF at +7.8 ps
+in a ``--only slack,electrical`` run on the same layout. Its IR step had
+written VDD's result (1.03% worst drop at a clock leaf buffer, against the
+2.5% limit) but not VSS's, and the check itself had not been judged. Since
+setup and hold pass, the slack check will also report the stale slack row
+of ``signoff/pending`` ("nothing fails under the pending row"); the row is
+now removed, and the next whole run starts with an empty list.
+
