@@ -31,6 +31,27 @@ puts "place: scan chain lengths by chain $lengths"
 # scan_en is under case analysis in functional mode, and only -case_ports gives it a tree.
 estimate_parasitics -placement
 buffer_ports
+# buffer_ports leaves a port whose net reaches only slice pins (the scan inputs of the first
+# slice) without a buffer; each such port gets one here, so that no slice pin is wired to a port.
+set block [ord::get_db_block]
+set macro_port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 0} continue
+  set on_macros 1
+  foreach iterm $iterms {
+    if {![[[$iterm getInst] getMaster] isBlock]} { set on_macros 0; break }
+  }
+  if {!$on_macros} continue
+  set port [$bterm getName]
+  set buffer [insert_buffer -net [get_nets -of_objects [get_ports $port]] -buffer_cell BUFx4_ASAP7_75t_R \
+    -buffer_name port_buffer -net_name port_net]
+  puts "place: port buffer [get_full_name $buffer] on $port ([$bterm getIoType])"
+  incr macro_port_buffers
+}
+puts "place: $macro_port_buffers port buffers inserted on ports wired only to slice pins"
 # Every port keeps a buffer: timing repair removes buffers that it finds needless, and an
 # earlier run lost the buffers of two inputs that way, leaving them wired straight to logic.
 set port_buffers 0
