@@ -65,20 +65,45 @@ reports::hold groute
 detailed_route -bottom_routing_layer $route_layer_min -top_routing_layer $route_layer_max \
   -output_drc $stage::out/reports/route_drc.rpt -droute_end_iter $route_end_iteration
 
+# Port budgets on the routed wires
+# The constraints count port budgets from the register whose clock arrival is nearest the mean
+# (at_mean_arrival), chosen when they are read. Read at the start of this stage, without wires,
+# the choice let the repair below end run 8 at +0.9 ps setup and +8.2 ps hold, where a session
+# that read the routed wires first measured -29 ps on a qin0_depth input path at SS and -13 ps
+# hold on pass1_mask[0] at FF, within 4 ps of the sign-off command. So the constraints are read
+# again on the extracted wires before the repair, as the sign-off command reads them.
+# The repairs below aim route_setup_margin past the constraints' setup uncertainty on clk, since
+# on run 8 the sign-off command's own extraction read up to 4 ps less slack than this stage's.
+extract_parasitics -ext_model_file $kit::dir/rcx_patterns.rules
+write_spef $stage::out/$design.droute.spef
+read_spef $stage::out/$design.droute.spef
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+set_clock_uncertainty -setup [expr {$func_clk_setup_uncertainty + $route_setup_margin}] [get_clocks clk]
+
 # Functional repair on extracted wires
 # Setup, hold and limits, routed round by round. Global-route estimates read the short input
 # paths better than the extracted wires do: without this step the routed top missed hold by up
 # to 11.6 ps on data inputs. The hold margin is 8 ps, since on one such path sign-off read 5 ps
 # less hold slack than this stage. The port paths miss setup narrowly, so every gain is kept.
 route::repair_on_extracted 8 $kit::dir/rcx_patterns.rules $route_layer_min $route_layer_max all
+# The repair ends on its own working wires: on a full extraction after it, run 8's data outputs
+# (pass1_mask, flush_data) missed hold at FF by up to 13 ps. A second call starts from a full
+# extraction and weighs those misses against setup, still under the functional constraints alone.
+route::repair_on_extracted 8 $kit::dir/rcx_patterns.rules $route_layer_min $route_layer_max all
 
 # Shift mode hold
-# The scan inputs are constrained in shift alone, so their hold is repaired under the shift
-# constraints on extracted wires. The data inputs are left out: both modes give them no
-# minimum delay, the functional repair above has served them, and here, with the case lifted, their
-# budgets count from another reference register, so their paths were padded again: qin3_mark
-# to qin_ready got three more delay cells, and sign-off then read 55 ps of hold slack there in
-# both modes where setup missed by 140 ps. The functional constraints are then read again.
+# The scan inputs and outputs are constrained in shift alone, so their hold is repaired under the
+# shift constraints on extracted wires. The data inputs and outputs are left out: both modes give
+# them a minimum delay of 0 from the same reference register, the functional repair above has
+# served them, and this repair, under a 10 ns shift clock, pads them without regard to the
+# functional setup. With the case lifted, the data inputs' budgets count from another reference
+# register, so their paths were padded again: qin3_mark to qin_ready got three more delay cells,
+# and sign-off then read 55 ps of hold slack there in both modes where setup missed by 140 ps.
+# On the data outputs, run 8 read the same hold slack at FF in both modes (flush_data[42]
+# +41.5 ps, pass1_mask[0] +39.8 ps), behind four delay cells placed after the flush output
+# multiplexer, where they also delay its select, and flush_data[42] missed setup by 77 ps at SS.
+# The functional constraints are then read again.
 read_sdc $shift_sdc
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports $case_ports]
@@ -86,12 +111,19 @@ set shift_data_inputs {}
 foreach port [all_inputs] {
   if {![regexp {^(scan_in|clk$|reg_clk$)} [get_full_name $port]]} { lappend shift_data_inputs $port }
 }
+set shift_data_outputs {}
+foreach port [all_outputs] {
+  if {![regexp {^scan_out} [get_full_name $port]]} { lappend shift_data_outputs $port }
+}
 set_false_path -hold -from $shift_data_inputs
+set_false_path -hold -to $shift_data_outputs
 route::repair_on_extracted $route_shift_hold_margin $kit::dir/rcx_patterns.rules \
   $route_layer_min $route_layer_max
 unset_path_exceptions -hold -from $shift_data_inputs
+unset_path_exceptions -hold -to $shift_data_outputs
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
+
 check_antennas
 
 # Fillers

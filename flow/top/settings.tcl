@@ -108,6 +108,8 @@ set cts_hold_margin 6
 # Routing stage
 set route_congestion_iterations 50
 set route_setup_margin 5
+# The functional constraints' setup uncertainty on clk, to which the routed repair adds its margin
+set func_clk_setup_uncertainty 20
 set route_hold_margin 4
 set route_shift_hold_margin 2
 set route_end_iteration 64
