@@ -1,14 +1,14 @@
 Top clock trees, routing and first full pass
 ============================================
 
-``make top-route top-gds top-views`` with the scripts of commit 4e6fdd0,
+``make top-route top-gds top-views`` with the scripts of commit 536a46a,
 against the slice of ``runs/slice_route.rst`` (its run of record), 4 threads
-for placement and the clock stage and 8 for routing. This is run 7, the run
-of record; run 6 was the first to reach GDS, and its sign-off findings led to
-run 7 (last two sections). The top reaches GDS with no router violation. In
-flat timing it misses setup by 18.5 ps at SS on ``flush_data`` outputs and
-hold by up to 12.5 ps at FF on input-port paths; the top's own sign-off
-figures are in the section on run 7's sign-off.
+for placement and the clock stage and 8 for routing. This is run 9, the run
+of record; run 6 was the first to reach GDS, and the sign-off findings of
+runs 6 to 8 led to run 9 (last sections). The top reaches GDS with no router
+violation. In flat timing it misses setup by 10.2 ps at SS on ``flush_data``
+outputs and hold by up to 4.5 ps at FF on input-port paths; the top's own
+sign-off figures are in the section on run 9's sign-off.
 
 What it took to route
 ---------------------
@@ -65,14 +65,44 @@ the fix that went into the next one.
        inputs from another reference register. That repair now leaves the
        data inputs out. Timing repair had also removed the port buffers of
        two inputs; port buffers are now held.
-   * - 7, this record
+   * - 7
      - routed with no violation; hold after routing missed by 11.6 ps on
        data inputs at first, then the flow's own repair on extracted wires
-       reached setup +1.7 ps and hold +8.7 ps
+       reached setup +1.7 ps and hold +8.7 ps; sign-off timing met (+6.5 ps
+       at SS, +7.8 ps hold at FF)
      - With the data inputs out of the shift-mode repair, no repair on
        extracted wires served their hold. A functional repair on extracted
        wires (setup, hold and limits, every gain kept, 8 ps hold margin)
-       now runs before the shift-mode one.
+       now runs before the shift-mode one. Sign-off's electrical check
+       found ``scan_in[0]`` wired straight to a slice pin: the place stage
+       now puts a held buffer on every port whose net reaches only slice
+       pins (the four scan inputs), which ``buffer_ports`` leaves out.
+   * - 8, the scan input buffers
+     - routed with no violation; the flow's repair ended at setup +0.9 ps
+       and hold +8.2 ps, the shift-mode repair then added 1,622 delay
+       cells; flat timing -104.2 ps at SS on ``flush_data``
+     - A timing session that read the routed SPEF before the constraints,
+       as the sign-off command does, found three faults of the route stage.
+       (1) ``flush_data[42]`` missed setup by 77 ps at SS behind four delay
+       cells that the shift-mode repair had put after the output
+       multiplexer, where they also delay its select; that output had 41.5
+       ps of hold slack at FF in both modes. The shift-mode repair now
+       leaves data outputs out, as it does data inputs. (2) The constraints
+       choose the port budgets' reference register (``at_mean_arrival``)
+       when they are read; read at the start of the stage, without wires,
+       the choice let the repair end at +0.9 ps where the routed wires read
+       -29 ps at SS on a ``qin0_depth`` input and -13 ps of hold at FF on
+       ``pass1_mask[0]``. The constraints are now read again on an
+       extraction after detailed routing. (3) The sign-off command's own
+       extraction read up to 4 ps less slack than the stage's, so the
+       routed repair aims 5 ps past the setup uncertainty on ``clk``. Its
+       sign-off run was stopped after its first checks had passed.
+   * - 9, this record
+     - routed with no violation; after the constraints were read again on
+       the routed wires, the repair started at -30.3 ps setup and -7.7 ps
+       hold and ended at +5.2 ps and +10.3 ps; the shift-mode repair found
+       nothing to pad
+     - 
 
 The scan chains are linked anew after the tree, in the order of its leaf
 clock nets (1,432 leaves for chain 4), because chains in placement order put
@@ -82,7 +112,7 @@ inputs with delay cells.
 Figures
 -------
 
-Run 7. Figures marked "flow" are the layout tool's own, with the functional
+Run 9. Figures marked "flow" are the layout tool's own, with the functional
 constraints loaded at both corners.
 
 .. list-table::
@@ -94,41 +124,43 @@ constraints loaded at both corners.
      - 430.758 x 559.980 um (aspect 1.300), channels 10.848 um, west strip
        148.2 um, east strip 60.5 um, north band 32.5 um
    * - Placed, ideal clocks (flow)
-     - +12.4 ps worst setup slack at SS; 2,889 port buffers held
+     - +24.1 ps worst setup slack at SS; 2,893 port buffers held, four of
+       them put on the scan inputs by the place stage
    * - After the trees (flow, placement parasitics)
-     - -46.3 ps, TNS -4.7 ns, hold +9.3 ps, 6,222 hold cells
+     - -44.8 ps, TNS -60.4 ps, hold +6.9 ps, 7,089 hold cells
    * - Clock tree of ``clk``
-     - SLVT, latency 276 to 690 ps at SS (slice pins earliest), chain 4
-       linked anew over 1,436 leaf nets
+     - SLVT, latency 267 to 678 ps at SS (slice pins earliest)
    * - Global route after repair (flow)
-     - setup -43.5 ps, all on port paths (``load_valid``, ``qinK_valid``)
+     - setup -28.9 ps, hold +0.8 ps
    * - Detailed route
-     - 13,246 markers after the first pass, 0 after the sixth
-   * - Repair on extracted wires (flow)
-     - routed -28.0 ps setup and -7.7 ps hold; after two kept rounds
-       +1.7 ps and +8.7 ps
-   * - After the shift-mode repair, fillers and a full extraction (flow)
-     - hold +6.1 ps in both modes; setup -2.8 ps on ``flush_data`` outputs
+     - 12,716 markers after the first pass, 0 after the sixth
+   * - Repair on extracted wires (flow), constraints read again on the
+       routed wires
+     - from -30.3 ps setup and -7.7 ps hold to +5.2 ps and +10.3 ps after
+       two kept rounds (aim +5 ps); the second call's round was undone
+   * - Shift-mode repair on extracted wires (flow)
+     - nothing to repair: hold +10.3 ps with data ports left out
    * - Hold cells in all
-     - 16,900
+     - 17,528
    * - Cells without fillers and taps
-     - 90,852: 37,982 buffers, 21,022 flops, 22,020 logic, 9,674
+     - 91,815: 38,844 buffers, 21,022 flops, 22,015 logic, 9,780
        inverters, 142 clock gates, 12 ties
    * - Threshold mix
-     - SLVT 13.2%, LVT 11.6%, RVT 75.2% of standard cells
+     - SLVT 14.3%, LVT 14.2%, RVT 71.5% of standard cells
    * - Utilization
-     - 47.6% of the core with the slices
+     - 47.7% of the core with the slices
 
-The flow's own report after routing reads the scan outputs against the
+The flow's own reports after routing read the scan outputs against the
 shift mode's output delay, which its functional constraints do not replace
-in the same session, so its -4.75 ns is not a functional figure. The flat
-run and sign-off read each mode in a session of its own.
+in the same session, so their -4.69 ns is not a functional figure. The
+flat run and sign-off read each mode in a session of its own.
 
 Flat timing
 -----------
 
-``make flat-timing`` on run 7's routed top with each slice's routed netlist
-and SPEF, one corner and mode a session (run 6's figures in brackets).
+``make -k flat-timing`` on run 9's routed top with each slice's routed
+netlist and SPEF, one corner and mode a session (run 7's figures in
+brackets; run 8 read -104.2 ps at SS on ``flush_data``).
 
 .. list-table::
    :header-rows: 1
@@ -137,24 +169,26 @@ and SPEF, one corner and mode a session (run 6's figures in brackets).
      - Setup
      - Hold
    * - SS, func
-     - -18.5 ps, 275 endpoints, all ``flush_data`` outputs (-135.1 ps, 463)
-     - -5.2 ps, 3 endpoints in the load stream (+18.5 ps)
+     - -10.2 ps, 291 endpoints: 290 ``flush_data`` outputs and one
+       ``pass0_tag`` output (-18.5 ps, 275)
+     - +24.0 ps (-5.2 ps)
    * - SS, shift
      - met
-     - -5.2 ps, the same 3 endpoints
+     - +24.0 ps (-5.2 ps)
    * - FF, func
-     - +98.0 ps (+107.5 ps)
-     - -12.5 ps, 57 endpoints on input-port paths: 28 ``load_data``
-       registers, the load stream, ``qin3`` ready and the issue logic's age
-       pairs (-0.98 ps, 5)
+     - +113.6 ps (+98.0 ps)
+     - -4.5 ps, 5 endpoints on paths from ``qin3_valid`` and
+       ``load_valid``: ``g_port[3]`` slot push and tile, two age pairs of
+       the issue logic, a load position register (-12.5 ps, 57)
    * - FF, shift
      - met
-     - -12.5 ps, the same 57 endpoints
+     - -4.5 ps, the same 5 endpoints
 
 In the flat design the mean clock arrival that the port budgets count from
-takes in the slices' registers as well, so these figures differ from the
-top's own sign-off, which reads the slices through their timing views: there
-run 7 meets hold at FF by 7.8 ps on the same paths.
+takes in the slices' registers as well (the reference register is inside
+``u_slice2``, 572 ps at SS, against 599 ps for the top's own registers), so
+these figures differ from the top's own sign-off, which reads the slices
+through their timing views.
 
 Cause of the port misses
 ------------------------
@@ -169,13 +203,17 @@ Run 6 lost most of its setup to hold padding that sign-off did not need: on
 ``qin3_mark`` to ``qin_ready`` sign-off read 55 ps of hold slack at FF in
 both modes, behind six delay cells that cost about 150 ps at SS. Run 7 pads
 input paths only under the functional constraints, on extracted wires, and
-its port paths then close in the flow's own timing; what is left is the
-select register of the flush output slots, which drives 512 output
-multiplexers. Three ways out remain open for the derates themselves: a slice
-clock tree with less insertion delay, the slices' clock pins on an early tap
-of the top's tree so that the top's own registers need not wait for them,
-and a register straight behind each input port. For the flush outputs, an
-earlier clock on the select register is the next step.
+its port paths then close in the flow's own timing. Run 8 showed that the
+flow's own slack on port paths depends on when the constraints are read
+(the reference register is chosen then), and that the shift-mode repair had
+padded the flush outputs after their multiplexer, where the select register,
+which drives 512 output multiplexers, also passes. Run 9 reads the
+constraints again on the routed wires and keeps data ports out of the
+shift-mode repair. Three ways out remain open for the derates themselves: a
+slice clock tree with less insertion delay, the slices' clock pins on an
+early tap of the top's tree so that the top's own registers need not wait
+for them, and a register straight behind each input port. For the flush
+outputs, an earlier clock on the select register is the next step.
 
 Not run here
 ------------
