@@ -129,7 +129,7 @@ or flat.
      - as before
      - 0
      - 12,055 um2 core, 67.6%
-   * - ``top_route`` run 7, run of record
+   * - ``top_route`` run 7
      - 4e6fdd0
      - GDS, views, sign-off
      - +6.5
@@ -144,6 +144,33 @@ or flat.
      - -18.5
      - 
      - -12.5 ps at FF
+     - 
+     - 
+     - 
+   * - ``top_route`` run 8, scan input buffers
+     - bdc1911
+     - GDS, views; sign-off stopped
+     - flat -104.2
+     - 
+     - flow +10.3 ps
+     - flow setup -28.9 ps at global route
+     - 0
+     - 430.76 x 559.98 um die, 47.7%
+   * - ``top_route`` run 9, run of record
+     - 536a46a
+     - GDS, views, sign-off
+     - -0.09
+     - -0.09
+     - +9.9 ps at FF
+     - flow setup -28.9 ps at global route
+     - 0
+     - 430.76 x 559.98 um die, 47.7%
+   * - ``top_route`` run 9, flat timing
+     - 536a46a
+     - flat, both levels' netlists and SPEF
+     - -10.2
+     - 
+     - -4.5 ps at FF
      - 
      - 
      - 

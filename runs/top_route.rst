@@ -301,3 +301,49 @@ written VDD's result (1.03% worst drop at a clock leaf buffer, against the
 slack row is removed; the pending list now holds only the ``scan_in[0]``
 port buffer.
 
+
+Run 8's sign-off
+----------------
+
+``signoff run signoff/zs_top.toml --record`` on run 8 (commit bdc1911) was
+stopped after about 45 minutes, once flat timing and a timing session on the
+routed SPEF had shown ``flush_data[42]`` 77 ps late at SS (see the table of
+runs above). By then lock, size, design, structure, bench, coverage, equiv,
+rtl, mutants, placement and gatesim had passed.
+
+Run 9's sign-off
+----------------
+
+``signoff run signoff/zs_top.toml --record`` on run 9's routed DEF and merged
+GDS (commit 536a46a), patience 4, started with an empty ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, size, design, structure, bench, coverage, equiv, rtl, crossings
+     - pass
+   * - mutants
+     - pass; survivors as in ``function.rst`` (``stage1`` of the register
+       reset synchroniser, one slice ``result_updated`` term)
+   * - gatesim
+     - pass, 24 of 24 runs
+   * - lvs, placement, grid, macros, power, parasitics, corners
+     - pass
+   * - drc
+     - pass on 493 of 2,464 windows
+   * - electrical
+     - pass, 13 of 13 items; every used port has its held buffer
+   * - slack
+     - fail, 38 of 39 items: setup -0.09 ps at SS in func on one of 47,412
+       endpoints (``qin2_depth[178]`` to
+       ``g_port[2].u_port.g_slot[0].depth[178]``); setup +271 ps at TT and
+       +348 ps at FF in func; hold +26.0 ps at SS, +15.8 ps at TT and
+       +9.9 ps at FF in both modes
+
+The failing path counts its budget from ``u_load.beat_data[396]``, whose
+clock arrives 667 ps after the port at SS, and carries seven hold delay
+cells (about 260 ps at SS), four of them between the port and its port
+buffer. The route stage's repair, which aimed 5 ps past the limit with the
+constraints read on its own wires, had ended at +5.2 ps.
