@@ -347,3 +347,12 @@ clock arrives 667 ps after the port at SS, and carries seven hold delay
 cells (about 260 ps at SS), four of them between the port and its port
 buffer. The route stage's repair, which aimed 5 ps past the limit with the
 constraints read on its own wires, had ended at +5.2 ps.
+
+The run was still going when these figures were taken (after about 3 h 20
+min). Its IR step had written VDD's result, 1.06% worst drop (7.4 mV of
+0.7 V) against the 2.5% limit, but not VSS's, and the ir check had not been
+judged; clocks, sdc, constrained, exceptions, routing and levels had not
+reported either, and ``runs/signoff.csv`` keeps the figures of the last run
+that finished. This sign-off command runs its timing sessions and the two
+supplies' drop one at a time, so a whole run of the top takes about four
+hours.
