@@ -106,8 +106,8 @@ slice-check-route: $(SLICE_ROUTE)
 	  CHECK_DEF=$(SLICE_ROUTE_DEF) CHECK_CHAINS=$(SLICE_DIR)/place/zs_slice.chains \
 	  $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
 
-top-check-route: $(TOP_ROUTE)
-	KIT_DIR=$(KIT_DIR) CHECK_STAGE=route CHECK_DEF=$(TOP_DIR)/route/zs_top.route.def CHECK_SETTINGS=flow/top/settings.tcl \
+top-check-route: $(TOP_ECO)
+	KIT_DIR=$(KIT_DIR) CHECK_STAGE=route CHECK_DEF=$(TOP_ECO_DEF) CHECK_SETTINGS=flow/top/settings.tcl \
 	  CHECK_SLICE_LEF=$(TOP_SLICE_LEF) CHECK_CHAINS=$(TOP_DIR)/cts/zs_top.chains \
 	  $(OPENROAD) -exit -no_splash scripts/check_top_floorplan.tcl
 

@@ -8,7 +8,7 @@ SCAN_SHIFT := OPENROAD=$(OPENROAD) VERILATOR="$(VERILATOR)" python3 scripts/scan
 SCAN_SLICE_DEF ?= $(SLICE_ROUTE_DEF)
 SCAN_SLICE_CHAINS ?= $(SLICE_DIR)/place/zs_slice.chains
 SCAN_SLICE_SDC ?= constraints/zs_slice.shift.sdc
-SCAN_TOP_DEF ?= $(TOP_ROUTE_DEF)
+SCAN_TOP_DEF ?= $(TOP_ECO_DEF)
 # The top's chains are linked anew after its clock tree.
 SCAN_TOP_CHAINS ?= $(TOP_DIR)/cts/zs_top.chains
 SCAN_TOP_SDC ?= constraints/zs_top.shift.sdc
@@ -21,7 +21,7 @@ scan-shift-slice: $(SLICE_ROUTE)
 
 # The top takes the slices' netlists from the slice's own layout. The slice's timing view gives
 # the bus ports of the slice instances.
-scan-shift-top: $(TOP_ROUTE) $(SLICE_ROUTE) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB_SS)
+scan-shift-top: $(TOP_ECO) $(SLICE_ROUTE) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB_SS)
 	$(SCAN_SHIFT) --def $(SCAN_TOP_DEF) --chains $(SCAN_TOP_CHAINS) --sdc $(SCAN_TOP_SDC) \
 	  --block-def $(SCAN_SLICE_DEF) --block-chains $(SCAN_SLICE_CHAINS) \
 	  --block-lef $(TOP_SLICE_LEF) --block-lib $(TOP_SLICE_LIB_SS) --out $(SCAN_DIR)/top

@@ -4,7 +4,7 @@ patience = 4
 
 [files]
 synth = "build/top/synth/zs_top.synth.v"
-def = "build/top/route/zs_top.route.def"
+def = "build/top/eco/zs_top.eco.def"
 gds = "build/top/gds/zs_top.gds"
 
 [[mode]]
