@@ -4,11 +4,11 @@ FLAT_DIR := $(BUILD)/flat
 FLAT_THREADS ?= 4
 FLAT_TIME_LIMIT ?= 1800
 FLAT_MODES ?= func shift
-FLAT_TOP_NETLIST ?= $(TOP_DIR)/route/zs_top.route.v
+FLAT_TOP_NETLIST ?= $(TOP_DIR)/eco/zs_top.eco.v
 FLAT_SLICE_NETLIST ?= $(SLICE_DIR)/views/zs_slice.v
 # SPEF of one corner: $(call flat_top_spef,CORNER). The kit has one set of extraction rules, so
-# the top's routing stage writes one SPEF for every corner.
-flat_top_spef ?= $(TOP_DIR)/route/zs_top.route.spef
+# the top's ECO stage writes one SPEF (OpenROAD's extraction of the routed wires) for every corner.
+flat_top_spef ?= $(TOP_DIR)/eco/zs_top.extracted.spef
 flat_slice_spef ?= $(SLICE_DIR)/views/zs_slice_$(1).spef
 
 .PHONY: flat-timing flat-timing-ss flat-timing-ff
@@ -18,7 +18,7 @@ flat-timing: flat-timing-ss flat-timing-ff
 # One session a corner and mode, because with ss and ff loaded together the timer mixes their
 # clock latencies. Every mode runs even after one fails, and a run passes only on its last line.
 # The top's rules are read after this file, so its routed database is named by path.
-flat-timing-ss flat-timing-ff: flat-timing-%: $(BUILD)/top/route/zs_top.route.odb \
+flat-timing-ss flat-timing-ff: flat-timing-%: $(BUILD)/top/eco/zs_top.eco.odb \
   $(SLICE_DIR)/views/zs_slice.lef $(SLICE_DIR)/views/zs_slice_%.lib
 	@mkdir -p $(FLAT_DIR)/$*
 	@status=0; \

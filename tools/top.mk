@@ -23,7 +23,7 @@ TOP_SCRIPTS := flow/top/settings.tcl flow/common/kit.tcl flow/common/stage.tcl \
   flow/common/scan.tcl flow/common/pins.tcl flow/common/reports.tcl $(FLOW_HOOK)
 TOP_LAYOUT_VIEWS := SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB_SS=$(TOP_SLICE_LIB_SS) SLICE_LIB_FF=$(TOP_SLICE_LIB_FF)
 
-.PHONY: top-synth top-floorplan top-place top-check top-picture top-early top-cts top-route top-gds top-views top-signoff
+.PHONY: top-synth top-floorplan top-place top-check top-picture top-early top-cts top-route top-eco top-gds top-views top-signoff
 
 # Synthesis
 $(TOP_DIR)/stamps/synth: FORCE $(KIT_MANIFEST) $(TOP_SLICE_LIB_SS)
@@ -76,15 +76,43 @@ $(TOP_ROUTE): $(TOP_DIR)/stamps/route
 
 $(TOP_ROUTE_DEF): $(TOP_ROUTE)
 
-# GDS of the routed top with the kit's cell layouts and the slice's own GDS
+# ECO on the routed top: threshold swaps on the cells of late paths, which keep every wire. The
+# routed DEF is extracted again in OpenROAD with the kit's via resistance, and each step of the
+# ECO is a session of one corner and one mode (flow/top/eco.tcl).
+TOP_ECO := $(TOP_DIR)/eco/zs_top.eco.odb
+TOP_ECO_DEF := $(TOP_DIR)/eco/zs_top.eco.def
+TOP_ECO_NETLIST := $(TOP_DIR)/eco/zs_top.eco.v
+TOP_ECO_SPEF := $(TOP_DIR)/eco/zs_top.extracted.spef
+TOP_ECO_VIEWS := $(TOP_LAYOUT_VIEWS) FLOW_SPEF=$(TOP_ECO_SPEF)
+OPENROAD_VERSION := $(shell $(OPENROAD) -version 2>/dev/null | head -n 1 | tr ' ' '_')
+
+$(TOP_DIR)/stamps/eco: FORCE $(TOP_ROUTE)
+	@scripts/stamp.sh $@ $(TOP_ROUTE) $(TOP_ROUTE_DEF) flow/top/eco.tcl flow/common/extract.tcl $(TOP_FUNC_SDC) \
+	  constraints/zs_top.shift.sdc /opt/signoff/sdc.tcl $(TOP_SCRIPTS) $(TOP_SLICE_VIEWS) $(KIT_MANIFEST) \
+	  -- $(LAYPNR_VERSION) $(OPENROAD_VERSION) $(FLOW_THREADS)
+
+$(TOP_ECO): $(TOP_DIR)/stamps/eco
+	mkdir -p $(TOP_DIR)/eco
+	KIT_DIR=$(KIT_DIR) EXTRACT_DEF=$(TOP_ROUTE_DEF) EXTRACT_LEFS=$(TOP_SLICE_LEF) EXTRACT_SPEF=$(TOP_ECO_SPEF) \
+	  $(OPENROAD) -exit -no_splash -threads $(FLOW_THREADS) flow/common/extract.tcl > $(TOP_DIR)/eco/extract.log 2>&1 \
+	  || { tail -n 30 $(TOP_DIR)/eco/extract.log; exit 1; }
+	$(call layout,flow/top/eco.tcl,$(TOP_ROUTE),$(TOP_DIR)/eco,$(TOP_DIR)/eco/setup.log,$(TOP_ECO_VIEWS) FLOW_ECO_STEP=setup)
+	$(call layout,flow/top/eco.tcl,$(TOP_ROUTE),$(TOP_DIR)/eco,$(TOP_DIR)/eco/hold_func.log,$(TOP_ECO_VIEWS) FLOW_ECO_STEP=hold_func)
+	$(call layout,flow/top/eco.tcl,$(TOP_ROUTE),$(TOP_DIR)/eco,$(TOP_DIR)/eco/hold_shift.log,$(TOP_ECO_VIEWS) FLOW_ECO_STEP=hold_shift)
+	$(call layout,flow/top/eco.tcl,$(TOP_ROUTE),$(TOP_DIR)/eco,$(TOP_DIR)/eco/check_func.log,$(TOP_ECO_VIEWS) FLOW_ECO_STEP=check_func)
+	$(call layout,flow/top/eco.tcl,$(TOP_ROUTE),$(TOP_DIR)/eco,$(TOP_DIR)/eco/check_shift.log,$(TOP_ECO_VIEWS) FLOW_ECO_STEP=check_shift)
+
+$(TOP_ECO_DEF) $(TOP_ECO_NETLIST): $(TOP_ECO)
+
+# GDS of the routed top after its ECO, with the kit's cell layouts and the slice's own GDS
 TOP_GDS_LEFS = $(SLICE_GDS_LEFS) $(abspath $(TOP_SLICE_LEF))
 
-$(TOP_DIR)/stamps/gds: FORCE $(TOP_ROUTE) $(SLICE_GDS)
-	@scripts/stamp.sh $@ $(TOP_ROUTE_DEF) $(SLICE_GDS) $(TOP_SLICE_LEF) flow/common/gds.py $(KIT_MANIFEST)
+$(TOP_DIR)/stamps/gds: FORCE $(TOP_ECO) $(SLICE_GDS)
+	@scripts/stamp.sh $@ $(TOP_ECO_DEF) $(SLICE_GDS) $(TOP_SLICE_LEF) flow/common/gds.py $(KIT_MANIFEST)
 
 $(TOP_GDS): $(TOP_DIR)/stamps/gds
 	mkdir -p $(dir $@)
-	klayout -zz -r flow/common/gds.py -rd def_file=$(TOP_ROUTE_DEF) -rd top=zs_top \
+	klayout -zz -r flow/common/gds.py -rd def_file=$(TOP_ECO_DEF) -rd top=zs_top \
 	  -rd tech=$(KIT_DIR)/KLayout/asap7.lyt -rd lefs="$(TOP_GDS_LEFS)" -rd cells="$(SLICE_GDS_CELLS)" -rd blocks="$(SLICE_GDS)" \
 	  -rd empty='^fakeregfile_64x64$$' -rd withdrawn=fakeregfile_128x64 -rd out=$@ \
 	  > $(TOP_DIR)/gds/gds.log 2>&1 || { tail -n 20 $(TOP_DIR)/gds/gds.log; exit 1; }
@@ -92,30 +120,31 @@ $(TOP_GDS): $(TOP_DIR)/stamps/gds
 # Hand-off views: the abstract, netlist and constraints, and a timing model a corner, each in a
 # session of its own. The abstract's pin layers are opened at the pin edges.
 TOP_VIEWS := $(TOP_DIR)/views/zs_top.lef $(foreach corner,ss ff tt,$(TOP_DIR)/views/zs_top_$(corner).lib)
-TOP_VIEW_LIBS := $(TOP_LAYOUT_VIEWS) SLICE_LIB_TT=$(SLICE_DIR)/views/zs_slice_tt.lib FLOW_SPEF=$(TOP_DIR)/route/zs_top.route.spef
+TOP_VIEW_LIBS := $(TOP_LAYOUT_VIEWS) SLICE_LIB_TT=$(SLICE_DIR)/views/zs_slice_tt.lib FLOW_SPEF=$(TOP_ECO_SPEF)
 
-$(TOP_DIR)/stamps/views: FORCE $(TOP_ROUTE) $(SLICE_DIR)/views/zs_slice_tt.lib
-	@scripts/stamp.sh $@ $(TOP_ROUTE) flow/top/views.tcl scripts/abstract_pins.py $(TOP_FUNC_SDC) /opt/signoff/sdc.tcl \
+$(TOP_DIR)/stamps/views: FORCE $(TOP_ECO) $(SLICE_DIR)/views/zs_slice_tt.lib
+	@scripts/stamp.sh $@ $(TOP_ECO) flow/top/views.tcl scripts/abstract_pins.py $(TOP_FUNC_SDC) /opt/signoff/sdc.tcl \
 	  $(TOP_SCRIPTS) $(TOP_SLICE_VIEWS) $(SLICE_DIR)/views/zs_slice_tt.lib $(KIT_MANIFEST) -- $(LAYPNR_VERSION)
 
 $(TOP_DIR)/views/zs_top.lef: $(TOP_DIR)/stamps/views
-	$(call layout,flow/top/views.tcl,$(TOP_ROUTE),$(TOP_DIR)/views,$(TOP_DIR)/views/abstract.log,$(TOP_VIEW_LIBS) FLOW_VIEW=abstract)
-	python3 scripts/abstract_pins.py $@ $(TOP_ROUTE_DEF) $(KIT_DIR)/lef/asap7_tech_1x_201209.lef 0.6 M4:west,east M6:west,east M5:north M7:north \
+	$(call layout,flow/top/views.tcl,$(TOP_ECO),$(TOP_DIR)/views,$(TOP_DIR)/views/abstract.log,$(TOP_VIEW_LIBS) FLOW_VIEW=abstract)
+	python3 scripts/abstract_pins.py $@ $(TOP_ECO_DEF) $(KIT_DIR)/lef/asap7_tech_1x_201209.lef 0.6 M4:west,east M6:west,east M5:north M7:north \
 	  >> $(TOP_DIR)/views/abstract.log || { tail -n 5 $(TOP_DIR)/views/abstract.log; rm -f $@; exit 1; }
 
 $(TOP_DIR)/views/zs_top_%.lib: $(TOP_DIR)/stamps/views
-	$(call layout,flow/top/views.tcl,$(TOP_ROUTE),$(TOP_DIR)/views,$(TOP_DIR)/views/$*.log,$(TOP_VIEW_LIBS) FLOW_VIEW=$*)
+	$(call layout,flow/top/views.tcl,$(TOP_ECO),$(TOP_DIR)/views,$(TOP_DIR)/views/$*.log,$(TOP_VIEW_LIBS) FLOW_VIEW=$*)
 
 top-synth: $(TOP_NETLIST)
 top-floorplan: $(TOP_FLOORPLAN)
 top-place: $(TOP_PLACE)
 top-cts: $(TOP_CTS)
 top-route: $(TOP_ROUTE)
+top-eco: $(TOP_ECO)
 top-gds: $(TOP_GDS)
 top-views: $(TOP_VIEWS)
 
 # Sign-off of the routed top; the slice's own run comes first
-top-signoff: $(TOP_ROUTE) $(TOP_GDS)
+top-signoff: $(TOP_ECO) $(TOP_GDS)
 	signoff run signoff/zs_top.toml --out $(TOP_DIR)/signoff
 
 # Early sign-off of the placed top
