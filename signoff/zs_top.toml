@@ -29,6 +29,8 @@ name = "zs_slice"
 lef = "build/slice/views/zs_slice.lef"
 gds = "build/slice/gds/zs_slice.gds"
 lib = { slow = "build/slice/views/zs_slice_ss.lib", fast = "build/slice/views/zs_slice_ff.lib", typical = "build/slice/views/zs_slice_tt.lib" }
+# The slice's own whole sign-off run (make slice-signoff), which the levels check reads
+report = "build/slice/signoff/report.json"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
