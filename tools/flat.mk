@@ -9,7 +9,19 @@ FLAT_SLICE_NETLIST ?= $(SLICE_DIR)/views/zs_slice.v
 # SPEF of one corner: $(call flat_top_spef,CORNER). The kit has one set of extraction rules, so
 # the top's ECO stage writes one SPEF (OpenROAD's extraction of the routed wires) for every corner.
 flat_top_spef ?= $(TOP_DIR)/eco/zs_top.extracted.spef
-flat_slice_spef ?= $(SLICE_DIR)/views/zs_slice_$(1).spef
+# The slice's routed DEF extracted as the top's is, in OpenROAD with the kit's via resistance;
+# the slice's own views carry the layout tool's extraction, which reads less capacitance.
+FLAT_SLICE_EXTRACTED := $(FLAT_DIR)/zs_slice.extracted.spef
+flat_slice_spef ?= $(FLAT_SLICE_EXTRACTED)
+
+$(FLAT_DIR)/stamps/slice_extract: FORCE $(BUILD)/slice/route/zs_slice.route.odb
+	@scripts/stamp.sh $@ $(BUILD)/slice/route/zs_slice.route.def flow/common/extract.tcl $(KIT_MANIFEST) -- $(OPENROAD_VERSION)
+
+$(FLAT_SLICE_EXTRACTED): $(FLAT_DIR)/stamps/slice_extract
+	@mkdir -p $(FLAT_DIR)
+	KIT_DIR=$(KIT_DIR) EXTRACT_DEF=$(BUILD)/slice/route/zs_slice.route.def EXTRACT_SPEF=$@ \
+	  $(OPENROAD) -exit -no_splash -threads $(FLAT_THREADS) flow/common/extract.tcl > $(FLAT_DIR)/slice_extract.log 2>&1 \
+	  || { tail -n 30 $(FLAT_DIR)/slice_extract.log; rm -f $@; exit 1; }
 
 .PHONY: flat-timing flat-timing-ss flat-timing-ff
 
@@ -19,7 +31,7 @@ flat-timing: flat-timing-ss flat-timing-ff
 # clock latencies. Every mode runs even after one fails, and a run passes only on its last line.
 # The top's rules are read after this file, so its routed database is named by path.
 flat-timing-ss flat-timing-ff: flat-timing-%: $(BUILD)/top/eco/zs_top.eco.odb \
-  $(SLICE_DIR)/views/zs_slice.lef $(SLICE_DIR)/views/zs_slice_%.lib
+  $(SLICE_DIR)/views/zs_slice.lef $(SLICE_DIR)/views/zs_slice_%.lib $(FLAT_SLICE_EXTRACTED)
 	@mkdir -p $(FLAT_DIR)/$*
 	@status=0; \
 	for mode in $(FLAT_MODES); do \
