@@ -156,7 +156,7 @@ or flat.
      - flow setup -28.9 ps at global route
      - 0
      - 430.76 x 559.98 um die, 47.7%
-   * - ``top_route`` run 9, run of record
+   * - ``top_route`` run 9
      - 536a46a
      - GDS, views, sign-off
      - -0.09
@@ -174,7 +174,35 @@ or flat.
      - 
      - 
      - 
+   * - ``top_eco`` run 10, threshold swaps on run 9, run of record
+     - 1013284
+     - GDS, views; sign-off stopped at 4 h 8 min
+     - +5.0
+     - 0
+     - +9.9 ps at FF
+     - as run 9
+     - 0
+     - 430.76 x 559.98 um die, 47.7%
+   * - ``top_eco`` run 10, flat timing
+     - dd0c8ed
+     - flat, both levels extracted in OpenROAD
+     - +14.4
+     - 
+     - -3.5 ps at FF
+     - 
+     - 
+     - 
+   * - ``top_eco`` run 11, decoupling cells as spacers
+     - 3f4eba3
+     - GDS, views; flow and checks only
+     - flow +5.0
+     - 
+     - flow +9.9 ps
+     - as run 9
+     - 0 (router)
+     - as run 10
 
 Records: ``slice_place.rst``, ``slice_route.rst``, ``top_place.rst``,
-``top_route.rst``, ``function.rst``. ``signoff.csv`` holds the figures of
-each level's last whole sign-off run, as the sign-off command records them.
+``top_route.rst``, ``top_eco.rst``, ``function.rst``. ``signoff.csv`` holds
+the figures of each level's last whole sign-off run, as the sign-off command
+records them.

@@ -3,8 +3,9 @@ Top clock trees, routing and first full pass
 
 ``make top-route top-gds top-views`` with the scripts of commit 536a46a,
 against the slice of ``runs/slice_route.rst`` (its run of record), 4 threads
-for placement and the clock stage and 8 for routing. This is run 9, the run
-of record; run 6 was the first to reach GDS, and the sign-off findings of
+for placement and the clock stage and 8 for routing. This is run 9, on
+which the ECO of ``runs/top_eco.rst`` (runs 10 and 11) starts; run 6 was the
+first to reach GDS, and the sign-off findings of
 runs 6 to 8 led to run 9 (last sections). The top reaches GDS with no router
 violation. In flat timing it misses setup by 10.2 ps at SS on ``flush_data``
 outputs and hold by up to 4.5 ps at FF on input-port paths; the top's own
@@ -346,7 +347,11 @@ The failing path counts its budget from ``u_load.beat_data[396]``, whose
 clock arrives 667 ps after the port at SS, and carries seven hold delay
 cells (about 260 ps at SS), four of them between the port and its port
 buffer. The route stage's repair, which aimed 5 ps past the limit with the
-constraints read on its own wires, had ended at +5.2 ps.
+constraints read on its own wires, had ended at +5.2 ps. The difference
+came from the extraction: OpenROAD's, as the sign-off command runs it, reads
+about a third more capacitance on that port's net than the layout tool's.
+The ECO of ``runs/top_eco.rst`` (run 10) times on OpenROAD's extraction and
+closes it.
 
 The run was still going when these figures were taken (after about 3 h 20
 min). Its IR step had written VDD's result, 1.06% worst drop (7.4 mV of

@@ -1,0 +1,190 @@
+Top ECO on the routed database
+==============================
+
+``make top-eco top-gds top-views`` with the scripts of commit 9dbe4fc, on
+run 9's routed top (``runs/top_route.rst``, commit 536a46a), 4 threads. This
+is run 10: run 9's placement, clock trees and wires, with 108 cells changed
+for their faster threshold twins. Run 11 (commit 3f4eba3) is run 10 with
+other spacer cells (last section), and is now what ``make`` builds.
+
+Why an ECO, and why a new extraction
+------------------------------------
+
+Run 9's sign-off missed setup by 0.09 ps at SS on one input path,
+``qin2_depth[178]`` to a ``g_port[2]`` slot register, where the route
+stage's own timing had read +7.8 ps. A session in the sign-off command's
+order (parasitics, then constraints, then propagated clocks) with the route
+stage's SPEF read the same +7.8 ps; with the sign-off command's own SPEF it
+read -0.05 ps. The difference is the extraction: on the net after that
+port's buffer the route stage's extraction gives 7.2 fF and OpenROAD's, as
+the sign-off command runs it, 9.4 fF, for about the same resistance (1,050
+ohms). So the ECO first extracts the routed DEF again in OpenROAD
+(``flow/common/extract.tcl``: the kit's via resistance on each cut layer,
+the rules' first model), and times every step on that SPEF. On it the worst
+setup at SS reads -0.1 ps on the same path, as sign-off did.
+
+What the ECO does
+-----------------
+
+``flow/top/eco.tcl``, five sessions, each of one corner and one mode, read
+in the sign-off command's order:
+
+1. setup, SS, functional: 104 ends under +5 ps (the route stage's setup
+   aim). On each, the cell of its worst path with the largest delay that has
+   a faster twin of the same footprint (RVT to LVT, LVT to SLVT) is swapped,
+   kept if the end gains, and the next one tried until the end reaches +5
+   ps. 108 swaps were listed.
+2. hold, FF, functional: the swaps are applied; a swap on the worst hold
+   path of any end under +8 ps (the route stage's hold aim) is taken back.
+   None was.
+3. hold, FF, shift: the same on the functional step's list. None was taken
+   back.
+4. and 5. setup at SS of the written database in each mode.
+
+Registers, clock gates, ties, physical cells and the slices are never
+swapped. A twin keeps the footprint and the pin shapes, so no wire changes
+and the extraction stays valid; the database, DEF, netlist and GDS are
+written again.
+
+Of the 108 swaps, 95 are RVT to LVT and 13 LVT to SLVT; 74 are hold delay
+cells, the rest repair buffers and logic (88 buffers, 20 AO22 gates).
+
+Figures
+-------
+
+From the ECO's own sessions on OpenROAD's extraction (ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (run 9)
+     - After (run 10)
+   * - Setup at SS, functional
+     - -0.1
+     - +5.0
+   * - Setup at SS, shift
+     - not read
+     - +109.1
+   * - Hold at FF, functional
+     - +9.9
+     - +9.9
+   * - Hold at FF, shift
+     - +9.9
+     - +9.9
+   * - SLVT share of cells
+     - 14.3%
+     - 14.3%
+   * - Cells (no fill, taps or macros)
+     - 91,815
+     - 91,815
+
+The route stage still repairs on its own extraction, which reads less
+capacitance than the sign-off command's; this ECO makes up the difference
+afterwards for setup only.
+
+Flat timing
+-----------
+
+``make -k flat-timing`` on run 10 (commit dd0c8ed, which gives the
+flat run the slice's routed DEF as OpenROAD extracts it, the same way as the
+top's), each slice's routed netlist under its instance, one corner and mode
+a session (ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner, mode
+     - Setup (clk)
+     - Hold (clk)
+     - Result
+   * - SS, functional
+     - +14.4
+     - +23.0
+     - pass
+   * - SS, shift
+     - +4,137.5
+     - +23.0
+     - pass
+   * - FF, functional
+     - +110.0
+     - -3.5 (4 ends)
+     - fail
+   * - FF, shift
+     - +4,550.7
+     - -3.5 (4 ends)
+     - fail
+
+With the slice SPEF of the slice's own views (the layout tool's extraction)
+the same top read -11.7 ps of setup at SS on 351 ends, most of them
+``flush_data`` outputs, and the same -3.5 ps of hold at FF. The hold misses
+are input-port paths (``qin3_valid`` to ``g_port[3]`` ``push_slot``, -3.5;
+``load_valid`` to ``u_load.load_pos[2]`` and ``[3]``, -1.0 and -0.4;
+``qin3_valid`` to ``u_issue.older[18]``, -0.7). In the flat design the port
+budgets count from a register inside a slice, at 373 ps at FF, where the
+top's own registers on these paths are clocked at 445 to 452 ps.
+
+A trial (not committed) slowed top-level cells on these paths to their
+slower threshold twins: flat hold then read +2.4 ps, but the same cells lie
+on the input paths' setup, and the top's own setup at SS fell to -53 ps. A
+fix needs delay that the setup paths do not share, such as delay cells
+next to the four registers, with an incremental route (their setup slack at
+SS in the top's own timing is +95, +22, +15 and +21 ps), or the clock offset
+between the slices' registers and the top's taken out at its root.
+
+Run 10's sign-off
+-----------------
+
+``signoff run signoff/zs_top.toml --record`` on run 10's DEF and merged GDS
+(commit 1013284), patience 4, with an empty ``signoff/pending``. It was
+stopped after 4 h 8 min, because the rest could not finish before this work
+had to be handed in (see the next section). Reported by then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, size, design, structure, bench, coverage, equiv, rtl, crossings
+     - pass
+   * - mutants
+     - pass; the same two survivors as run 9
+   * - gatesim
+     - pass, 24 of 24 runs
+   * - placement, lvs, grid, parasitics, corners, power
+     - pass
+   * - drc
+     - pass on 493 of 2,464 windows
+   * - electrical
+     - pass, 13 of 13 items
+   * - slack
+     - pass, 39 of 39 items. Worst slack of each report: setup at SS +5.0
+       ps (func) and +109.1 ps (shift), at TT +94.4 and +279.8 ps, at FF
+       +136.4 and +372.3 ps; hold +26.0 ps at SS, +15.8 ps at TT and +9.9
+       ps at FF, the same in both modes
+
+Not reported: ir, clocks, sdc, constrained, exceptions, routing and levels.
+At the stop the command was in the census of the shift mode's port paths
+(``sdc``, ``constrained`` and ``exceptions``), 1 h 17 min in, with 1,280
+of 2,893 ports done after the change; the functional mode's census and the
+two supplies' drop were still to come.
+
+Why a whole run of the top takes so long
+----------------------------------------
+
+The sign-off command gives each step on the layout a memory estimate in
+proportion to its database (900 MB for run 10) and lets steps run side by
+side only while their estimates fit the machine's memory. At run 10's size
+one step already filled it, so every step ran alone: the two timing
+sessions of each corner and mode, the census of port paths in each mode
+(about 1 h 50 min each), and the drop of each supply. Run 10's database
+held 3.46 million 1- and 2-site fillers, 97% of its instances.
+
+Run 11 (commit 3f4eba3) places decoupling cells of 4 to 22 sites first and
+the small fillers after them: 0.86 million spacers, a routed database of
+461 MB (1.07 GB before), a DEF of 231 MB (453 MB) and a GDS of 292 MB (474
+MB). Fillers come after detailed routing, so the wires are those of run 10
+(the detailed-route SPEF has the same size to the byte) and the ECO makes
+the same 108 swaps with the same figures. The routed floorplan check on it
+took 3.2 minutes where run 10's took 12, and scan shift through every chain
+passes. Run 11 has not been through the sign-off command yet.
