@@ -144,9 +144,11 @@ run yet", the fix is untested.
        notes*.
      - Static drop at both levels with the workload's power,
        ``runs/slice_route.rst`` and ``runs/top_route.rst``
-     - slice 0.38%, passed; top VDD 1.06% worst drop in the IR step of run
-       9's sign-off (1.03% on run 7; ``runs/top_route.rst``), VSS and the
-       check's verdict not yet reported
+     - slice 0.38%, passed; top: run 9's IR step read 1.06% on VDD with
+       the top's own cells alone. Run 11, with each slice's 40 mW of its
+       own run counted as well, reads 6.50% on VDD at one node of each
+       slice's supply pin and at most 1.6% elsewhere (``runs/top_eco.rst``);
+       open
    * - 10
      - The forwarding loop was estimated at 400 ps. With the kit's scan flop
        (73 to 94 ps clock to output at SS) and a 24-bit compare with

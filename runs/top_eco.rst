@@ -188,3 +188,41 @@ MB). Fillers come after detailed routing, so the wires are those of run 10
 the same 108 swaps with the same figures. The routed floorplan check on it
 took 3.2 minutes where run 10's took 12, and scan shift through every chain
 passes. Run 11 has not been through the sign-off command yet.
+
+IR drop on run 11
+-----------------
+
+``signoff run signoff/zs_top.toml --only ir`` on run 11 (commit 3f4eba3).
+Since commit 1013284 the configuration names the slice's own sign-off run,
+and each slice counts with that run's power (39.98 mW); run 9's IR step had
+counted the top's own cells alone (56.3 mW on VDD). The IR step's log for
+VDD:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 9
+     - Run 11
+   * - Total power on VDD
+     - 56.3 mW
+     - 376 mW
+   * - Worst voltage
+     - 0.693 V
+     - 0.655 V
+   * - Worst drop
+     - 1.06%
+     - 6.50%
+   * - Average drop
+     - 1.37 mV
+     - 2.02 mV
+
+The eight lowest nodes of run 11 are one per slice, each on one of the
+slice's M6 supply pins at the slice's centre (0.655 to 0.661 V); every
+other node of the top's grid is at 0.689 V or above, a drop of 1.6% or
+less. The largest currents (about 10 mA) flow in the M8 and M9 straps next
+to the feed points. The M6 segments on either side of a slice's node carry
+2 to 3 mA. Where the rest of the slice's 57 mA enters the grid, and whether
+the check draws each slice's current at that one node while the slice's own
+grid spreads it over all its pins, has not been traced. VSS and the check's
+verdict had not been reported when these figures were taken.
