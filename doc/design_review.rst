@@ -146,9 +146,9 @@ run yet", the fix is untested.
        ``runs/slice_route.rst`` and ``runs/top_route.rst``
      - slice 0.38%, passed; top: run 9's IR step read 1.06% on VDD with
        the top's own cells alone. Run 11, with each slice's 40 mW of its
-       own run counted as well, reads 6.50% on VDD at one node of each
-       slice's supply pin and at most 1.6% elsewhere (``runs/top_eco.rst``);
-       open
+       own run counted as well, fails: 6.50% on VDD and 6.61% on VSS, at
+       one node of a slice's supply pin, and at most 1.6% elsewhere
+       (``runs/top_eco.rst``); open
    * - 10
      - The forwarding loop was estimated at 400 ps. With the kit's scan flop
        (73 to 94 ps clock to output at SS) and a 24-bit compare with

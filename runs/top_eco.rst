@@ -224,5 +224,7 @@ less. The largest currents (about 10 mA) flow in the M8 and M9 straps next
 to the feed points. The M6 segments on either side of a slice's node carry
 2 to 3 mA. Where the rest of the slice's 57 mA enters the grid, and whether
 the check draws each slice's current at that one node while the slice's own
-grid spreads it over all its pins, has not been traced. VSS and the check's
-verdict had not been reported when these figures were taken.
+grid spreads it over all its pins, has not been traced. VSS reads 6.61%
+at such a node of ``u_slice7`` (46.3 mV). The ir check fails on both
+supplies (``FAIL ir 0 of 2 items passed``); the miss is in
+``signoff/pending``.
