@@ -12,6 +12,8 @@ LAYPNR_VERSION := $(shell $(LAYPNR) -version 2>/dev/null | head -n 1 | tr ' ' '_
 FLOW_HOOK := tools/laypnr_hooks.tcl
 # laypnr's own steps in the route stages
 FLOW_ROUTE_STEPS := tools/laypnr_route.tcl
+# laypnr's own steps for edits on the routed top, in its ECO stage
+FLOW_ECO_STEPS := tools/laypnr_eco.tcl
 
 # Each stage holds a lock on its folder, so that two make runs in one build folder take turns
 # instead of writing the same files at once.

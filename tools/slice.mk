@@ -52,13 +52,17 @@ $(SLICE_ROUTE_DEF): $(SLICE_ROUTE)
 # Views for the top: the abstract, netlist and constraints, and a timing model and SPEF a corner,
 # each in a session of its own
 $(SLICE_DIR)/stamps/views: FORCE $(SLICE_ROUTE)
-	@scripts/stamp.sh $@ $(SLICE_ROUTE) flow/slice/views.tcl scripts/abstract_pins.py $(SLICE_FUNC_SDC) /opt/signoff/sdc.tcl \
+	@scripts/stamp.sh $@ $(SLICE_ROUTE) flow/slice/views.tcl scripts/abstract_pins.py scripts/abstract_supply.py $(SLICE_FUNC_SDC) /opt/signoff/sdc.tcl \
 	  $(SLICE_SCRIPTS) $(KIT_MANIFEST) -- $(LAYPNR_VERSION)
 
 # The abstract's pin layers are opened at the pin edges, so that the top's router can reach the pins.
+# Its M6 supply stripes are written as pieces that each hold one crossing of the slice's own M5
+# straps (0.216 um wide, pdn_m5_width in flow/slice/settings.tcl), where current enters them.
 $(SLICE_DIR)/views/zs_slice.lef: $(SLICE_DIR)/stamps/views
 	$(call layout,flow/slice/views.tcl,$(SLICE_ROUTE),$(SLICE_DIR)/views,$(SLICE_DIR)/views/abstract.log,FLOW_VIEW=abstract)
 	python3 scripts/abstract_pins.py $@ $(SLICE_ROUTE_DEF) $(KIT_DIR)/lef/asap7_tech_1x_201209.lef 0.6 M4 M6 >> $(SLICE_DIR)/views/abstract.log \
+	  || { tail -n 5 $(SLICE_DIR)/views/abstract.log; rm -f $@; exit 1; }
+	python3 scripts/abstract_supply.py $@ $(SLICE_ROUTE_DEF) M6 M5 0.216 VDD VSS >> $(SLICE_DIR)/views/abstract.log \
 	  || { tail -n 5 $(SLICE_DIR)/views/abstract.log; rm -f $@; exit 1; }
 
 $(SLICE_DIR)/views/zs_slice_%.lib: $(SLICE_DIR)/stamps/views

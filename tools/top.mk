@@ -76,20 +76,26 @@ $(TOP_ROUTE): $(TOP_DIR)/stamps/route
 
 $(TOP_ROUTE_DEF): $(TOP_ROUTE)
 
-# ECO on the routed top: threshold swaps on the cells of late paths, which keep every wire. The
-# routed DEF is extracted again in OpenROAD with the kit's via resistance, and each step of the
-# ECO is a session of one corner and one mode (flow/top/eco.tcl).
+# ECO on the routed top: threshold swaps on the cells of late paths, which keep every wire, then
+# slower twins and, where those do not suffice, delay buffers with incremental routing for hold
+# in the flat design. The routed DEF is extracted in OpenROAD with the kit's via resistance, and
+# the ECO's DEF again once its last routing is done (same SPEF file, which the check steps, the
+# views and flat timing read). Each step of the ECO is a session of one corner and one mode
+# (flow/top/eco.tcl).
 TOP_ECO := $(TOP_DIR)/eco/zs_top.eco.odb
 TOP_ECO_DEF := $(TOP_DIR)/eco/zs_top.eco.def
 TOP_ECO_NETLIST := $(TOP_DIR)/eco/zs_top.eco.v
 TOP_ECO_SPEF := $(TOP_DIR)/eco/zs_top.extracted.spef
-TOP_ECO_VIEWS := $(TOP_LAYOUT_VIEWS) FLOW_SPEF=$(TOP_ECO_SPEF)
+TOP_ECO_VIEWS := $(TOP_LAYOUT_VIEWS) FLOW_SPEF=$(TOP_ECO_SPEF) FLOW_ECO_STEPS=$(FLOW_ECO_STEPS)
 OPENROAD_VERSION := $(shell $(OPENROAD) -version 2>/dev/null | head -n 1 | tr ' ' '_')
 
-$(TOP_DIR)/stamps/eco: FORCE $(TOP_ROUTE)
-	@scripts/stamp.sh $@ $(TOP_ROUTE) $(TOP_ROUTE_DEF) flow/top/eco.tcl flow/common/extract.tcl $(TOP_FUNC_SDC) \
+# The flat steps read the slice's routed netlist and its OpenROAD extraction, as flat timing does.
+TOP_ECO_FLAT := FLOW_FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLOW_FLAT_SLICE_SPEF=$(FLAT_SLICE_EXTRACTED)
+
+$(TOP_DIR)/stamps/eco: FORCE $(TOP_ROUTE) $(FLAT_SLICE_EXTRACTED)
+	@scripts/stamp.sh $@ $(TOP_ROUTE) $(TOP_ROUTE_DEF) flow/top/eco.tcl $(FLOW_ECO_STEPS) flow/common/extract.tcl $(TOP_FUNC_SDC) \
 	  constraints/zs_top.shift.sdc /opt/signoff/sdc.tcl $(TOP_SCRIPTS) $(TOP_SLICE_VIEWS) $(KIT_MANIFEST) \
-	  -- $(LAYPNR_VERSION) $(OPENROAD_VERSION) $(FLOW_THREADS)
+	  $(FLAT_SLICE_NETLIST) $(FLAT_SLICE_EXTRACTED) -- $(LAYPNR_VERSION) $(OPENROAD_VERSION) $(FLOW_THREADS) $(ROUTE_THREADS)
 
 $(TOP_ECO): $(TOP_DIR)/stamps/eco
 	mkdir -p $(TOP_DIR)/eco
@@ -99,6 +105,13 @@ $(TOP_ECO): $(TOP_DIR)/stamps/eco
 	$(call layout,flow/top/eco.tcl,$(TOP_ROUTE),$(TOP_DIR)/eco,$(TOP_DIR)/eco/setup.log,$(TOP_ECO_VIEWS) FLOW_ECO_STEP=setup)
 	$(call layout,flow/top/eco.tcl,$(TOP_ROUTE),$(TOP_DIR)/eco,$(TOP_DIR)/eco/hold_func.log,$(TOP_ECO_VIEWS) FLOW_ECO_STEP=hold_func)
 	$(call layout,flow/top/eco.tcl,$(TOP_ROUTE),$(TOP_DIR)/eco,$(TOP_DIR)/eco/hold_shift.log,$(TOP_ECO_VIEWS) FLOW_ECO_STEP=hold_shift)
+	$(call layout,flow/top/eco.tcl,$(TOP_ROUTE),$(TOP_DIR)/eco,$(TOP_DIR)/eco/flat_ends_1.log,$(TOP_ECO_VIEWS) $(TOP_ECO_FLAT) FLOW_ECO_STEP=flat_ends FLOW_ECO_ROUND=1)
+	$(call layout,flow/top/eco.tcl,$(TOP_ROUTE),$(TOP_DIR)/eco,$(TOP_DIR)/eco/flat_swaps_1.log,$(TOP_ECO_VIEWS) FLOW_ECO_STEP=flat_swaps FLOW_ECO_ROUND=1)
+	$(call layout,flow/top/eco.tcl,$(TOP_ROUTE),$(TOP_DIR)/eco,$(TOP_DIR)/eco/flat_ends_2.log,$(TOP_ECO_VIEWS) $(TOP_ECO_FLAT) FLOW_ECO_STEP=flat_ends FLOW_ECO_ROUND=2)
+	$(call layout,flow/top/eco.tcl,$(TOP_ROUTE),$(TOP_DIR)/eco,$(TOP_DIR)/eco/flat_delay_2.log,$(TOP_ECO_VIEWS) FLOW_ECO_STEP=flat_delay FLOW_ECO_ROUND=2,$(ROUTE_THREADS))
+	KIT_DIR=$(KIT_DIR) EXTRACT_DEF=$(TOP_ECO_DEF) EXTRACT_LEFS=$(TOP_SLICE_LEF) EXTRACT_SPEF=$(TOP_ECO_SPEF) \
+	  $(OPENROAD) -exit -no_splash -threads $(FLOW_THREADS) flow/common/extract.tcl > $(TOP_DIR)/eco/extract_eco.log 2>&1 \
+	  || { tail -n 30 $(TOP_DIR)/eco/extract_eco.log; exit 1; }
 	$(call layout,flow/top/eco.tcl,$(TOP_ROUTE),$(TOP_DIR)/eco,$(TOP_DIR)/eco/check_func.log,$(TOP_ECO_VIEWS) FLOW_ECO_STEP=check_func)
 	$(call layout,flow/top/eco.tcl,$(TOP_ROUTE),$(TOP_DIR)/eco,$(TOP_DIR)/eco/check_shift.log,$(TOP_ECO_VIEWS) FLOW_ECO_STEP=check_shift)
 
