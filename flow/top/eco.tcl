@@ -16,7 +16,25 @@
 #   hold_func, hold_shift  at FF, one mode each: the listed swaps are applied, and on each end
 #          under the hold aim the swaps on its worst hold path are taken back; the shift step
 #          starts from the functional step's list and writes the database, DEF and netlist.
+#   flat_ends  at FF, functional mode, flat: the written netlist with every slice's routed netlist
+#          and extraction under its instance, as flat timing reads them; the ends under the flat
+#          hold aim are listed with their worst hold path's top-level cells, last cell first.
+#   flat_swaps  at SS, functional mode: on each listed end, cells of that path are changed for
+#          their slower twins, last first, each kept only if every path through it still meets
+#          the setup aim, until the delay added to the end's hold path at SS is a set multiple of
+#          the hold missing at FF; the database, DEF and netlist are written again. The two flat
+#          steps run in rounds (FLOW_ECO_ROUND), each round reading the last one's database.
+#   flat_delay  at SS, functional mode: where threshold swaps could not close an end (the
+#          second round's list), a delay buffer goes in front of its register, is placed and
+#          routed incrementally, and stays only if the end's setup still meets the aim; the
+#          database, DEF and netlist are written again, and the wires are extracted anew.
 #   check_func, check_shift  at SS, one mode each: setup reports of the written database.
+#
+# The flat steps are there because the port budgets count from the registers' mean clock
+# arrival, and in the flat design that mean takes in every slice's registers, which the tree
+# clocks 70 to 80 ps before the top's at FF. An input port's hold path thus has about 13 ps less
+# slack flat than at the top alone, more than the hold aim, and a few ends that meet the aim at
+# the top miss flat.
 # Each mode has a session of its own, because constraints read on top of another mode's add to
 # them rather than take their place.
 
@@ -31,11 +49,28 @@ set eco_hold_aim 8.0
 # Most swaps on one end before it is given up
 set eco_swaps_per_end 12
 set eco_faster {R L L SL}
+set eco_slower {SL L L R}
+# Buffer that flat_delay puts in front of a register (about 12 ps at FF, 25 ps at SS)
+set eco_delay_cell BUFx2_ASAP7_75t_R
+# Flat hold: the aim, and the setup delay at SS to add for each picosecond of hold missing at FF
+# (a cell's delay at FF is about half its delay at SS)
+set eco_flat_hold_aim 1.0
+set eco_flat_ratio 2.5
 
 set step $::env(FLOW_ECO_STEP)
+# The layout tool's own steps for edits on a routed design are in the file that FLOW_ECO_STEPS
+# names.
+if {![info exists ::env(FLOW_ECO_STEPS)] || $::env(FLOW_ECO_STEPS) eq ""} {
+  error "eco: FLOW_ECO_STEPS names no file for the routed edits"
+}
+source $::env(FLOW_ECO_STEPS)
 set swaps_file $stage::out/$design.eco_swaps.txt
 set kept_func_file $stage::out/$design.eco_kept_func.txt
 set kept_file $stage::out/$design.eco_kept.txt
+# The flat steps run in rounds, each with its own lists.
+set flat_round [expr {[info exists ::env(FLOW_ECO_ROUND)] ? $::env(FLOW_ECO_ROUND) : 1}]
+set flat_ends_file $stage::out/$design.eco_flat_ends_$flat_round.txt
+set flat_swaps_file $stage::out/$design.eco_flat_swaps_$flat_round.txt
 file mkdir $stage::out
 # The routed wires as extracted by OpenROAD with the kit's via resistance (flow/common/extract.tcl)
 set spef $::env(FLOW_SPEF)
@@ -59,19 +94,22 @@ proc eco::constraints {sdc} {
   set_propagated_clock [all_clocks]
 }
 
-# The faster twin of a master, or "" for a master with none or a cell that is not swapped
-# (registers, clock gates, ties, physical cells and macros).
-proc eco::faster_master {name} {
+# The faster (or slower) twin of a master, or "" for a master with none or a cell that is not
+# swapped (registers, clock gates, ties, physical cells and macros).
+proc eco::faster_master {name {twins ""}} {
+  if {$twins eq ""} {
+    set twins $::eco_faster
+  }
   if {[regexp {^(SDF|DFF|DHL|DLL|ICG|TIE|FILLER|TAPCELL|DECAP)} $name]} {
     return ""
   }
   if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $name -> stem tag]} {
     return ""
   }
-  if {![dict exists $::eco_faster $tag]} {
+  if {![dict exists $twins $tag]} {
     return ""
   }
-  set twin $stem[dict get $::eco_faster $tag]
+  set twin $stem[dict get $twins $tag]
   if {[[ord::get_db] findMaster $twin] eq "NULL"} {
     return ""
   }
@@ -162,6 +200,20 @@ proc eco::read_swaps {file} {
   }
   close $channel
   return $swaps
+}
+
+# Worst setup slack of the paths through a cell's outputs
+proc eco::slack_through {inst} {
+  set worst ""
+  foreach pin [get_pins -of_objects [get_cells $inst] -filter "direction == output"] {
+    foreach path_end [find_timing_paths -path_delay max -through $pin -group_path_count 1 -endpoint_path_count 1] {
+      set slack [get_property $path_end slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
 }
 
 # Takes back the swaps on the worst hold path of each end under the aim; returns the count
@@ -263,6 +315,180 @@ switch -- $step {
       write_verilog $stage::out/$design.eco.v
       reports::cells eco
     }
+  }
+  flat_ends {
+    # The same design as flat timing reads: both routed netlists, linked by hierarchy, with each
+    # slice's extraction read under its instance path.
+    kit::liberty {ff}
+    kit::lef
+    read_verilog $stage::out/$design.eco.v
+    read_verilog $::env(FLOW_FLAT_SLICE_NETLIST)
+    link_design -hier $design
+    # The slices are the top-level hierarchical instances (a pattern here also matches cells
+    # inside them).
+    set slices {}
+    foreach cell [get_cells u_slice*] {
+      set name [get_full_name $cell]
+      if {[string first / $name] < 0 && [get_property $cell is_hierarchical]} {
+        lappend slices $name
+      }
+    }
+    if {[llength $slices] != 8} {
+      error "eco: [llength $slices] slice instances in the flat design, expected 8"
+    }
+    read_spef $::spef
+    foreach slice $slices {
+      read_spef -path $slice $::env(FLOW_FLAT_SLICE_SPEF)
+    }
+    set ::clock_tree_built 1
+    read_sdc $func_sdc
+    set_propagated_clock [all_clocks]
+    # As in flat timing: the scan links between slices are out of functional timing.
+    set_false_path -through [get_pins u_slice*/scan_in*]
+    set channel [open $flat_ends_file w]
+    puts $channel "# end, flat hold slack at FF, {instance master} of the top's cells on its worst hold path, last first"
+    set count 0
+    foreach path_end [eco::early_ends $eco_flat_hold_aim] {
+      set end [get_full_name [get_property $path_end endpoint]]
+      set slack [get_property $path_end slack]
+      set cells {}
+      foreach cell [eco::path_cells $path_end] {
+        lassign $cell inst master
+        if {[string first / $inst] < 0} {
+          lappend cells [list $inst $master]
+        }
+      }
+      # path_cells sorts by delay; the hold path is walked from its end.
+      set order {}
+      foreach point [lreverse [get_property $path_end points]] {
+        set inst [get_full_name [get_cells -quiet -of_objects [get_property $point pin]]]
+        foreach cell $cells {
+          if {[lindex $cell 0] eq $inst && $cell ni $order} {
+            lappend order $cell
+          }
+        }
+      }
+      puts $channel [list $end [format %.2f $slack] $order]
+      puts "eco: flat hold [format %.2f $slack] ps at $end, [llength $order] top cells on the path"
+      incr count
+    }
+    close $channel
+    puts "eco: round $flat_round: $count ends under $eco_flat_hold_aim ps of flat hold slack at FF"
+  }
+  flat_swaps {
+    eco::session $stage::out/$design.eco.odb ss $func_sdc
+    set swaps {}
+    set channel [open $flat_ends_file r]
+    set lines {}
+    while {[gets $channel line] >= 0} {
+      if {![regexp {^\s*(#|$)} $line]} {
+        if {[llength $line] != 3} {
+          close $channel
+          error "eco: unreadable line in $flat_ends_file: $line"
+        }
+        lappend lines $line
+      }
+    }
+    close $channel
+    foreach line $lines {
+      lassign $line end slack cells
+      set end_pin [get_pins [string map {[ \\[ ] \\]} $end]]
+      set need [expr {$eco_flat_ratio * ($eco_flat_hold_aim - $slack)}]
+      set added 0.0
+      # Up to two passes, so that a cell can go two steps (SLVT to LVT to RVT).
+      foreach pass {1 2} {
+        foreach cell $cells {
+          if {$added >= $need} {
+            break
+          }
+          set inst [lindex $cell 0]
+          set master [[[[ord::get_db_block] findInst $inst] getMaster] getName]
+          set twin [eco::faster_master $master $eco_slower]
+          if {$twin eq ""} {
+            continue
+          }
+          set hold_before [eco::end_slack $end_pin min]
+          eco::swap $inst $twin
+          set setup_after [eco::slack_through $inst]
+          if {$setup_after eq "" || $setup_after < $eco_setup_aim} {
+            eco::swap $inst $master
+            continue
+          }
+          set added [expr {$added + [eco::end_slack $end_pin min] - $hold_before}]
+          lappend swaps [list $inst $master $twin]
+        }
+      }
+      puts "eco: $end flat hold [format %.2f $slack] ps: [format %.1f $added] ps of hold path delay added at SS, [format %.1f $need] aimed at"
+    }
+    set channel [open $flat_swaps_file w]
+    puts $channel "# instance, master before, master after: slower twins for flat hold at FF, setup checked at SS"
+    foreach swap $swaps {
+      puts $channel $swap
+    }
+    close $channel
+    puts "eco: round $flat_round: [llength $swaps] swaps for flat hold"
+    reports::timing eco_flat${flat_round}_ss_func
+    stage::save $design eco
+    write_verilog $stage::out/$design.eco.v
+    reports::cells eco
+  }
+  flat_delay {
+    eco::session $stage::out/$design.eco.odb ss $func_sdc
+    set lines {}
+    set channel [open $flat_ends_file r]
+    while {[gets $channel line] >= 0} {
+      if {![regexp {^\s*(#|$)} $line]} {
+        if {[llength $line] != 3} {
+          close $channel
+          error "eco: unreadable line in $flat_ends_file: $line"
+        }
+        lappend lines $line
+      }
+    }
+    close $channel
+    set delays {}
+    if {[llength $lines]} {
+      # The session of edits opens before the first edit.
+      eco::edits_open
+      foreach line $lines {
+        lassign $line end slack
+        set end_pin [get_pins [string map {[ \\[ ] \\]} $end]]
+        set inst [get_full_name [get_cells -of_objects $end_pin]]
+        eco::trial_begin
+        set buffer [insert_buffer -buffer_cell $eco_delay_cell -load_pins $end_pin -buffer_name flat_hold_delay \
+          -net_name flat_hold_delay]
+        set violations [eco::place_and_route_edits $kit::dir/rcx_patterns.rules]
+        set setup [eco::end_slack $end_pin max]
+        if {$setup < $eco_setup_aim || $violations > 0} {
+          eco::trial_end 0
+          puts "eco: flat hold [format %.2f $slack] ps at $end: no delay, setup would be [format %.1f $setup] ps, $violations routing violations"
+          continue
+        }
+        eco::trial_end 1
+        set name [get_full_name $buffer]
+        lappend delays [list $end $name $eco_delay_cell]
+        puts "eco: flat hold [format %.2f $slack] ps at $end: $name put in, setup [format %.1f $setup] ps at SS"
+      }
+      global_route -end_incremental
+      # The edits take the fillers out; they go back as the route stage laid them.
+      filler_placement $spacer_cells
+      global_connect
+      check_placement
+    }
+    set channel [open $stage::out/$design.eco_flat_delays.txt w]
+    puts $channel "# end, instance, master: delay buffers in front of registers for flat hold at FF"
+    foreach delay $delays {
+      puts $channel $delay
+    }
+    close $channel
+    puts "eco: [llength $delays] delay buffers for flat hold"
+    if {[eco::wiring_faults] != 0} {
+      error "eco: the wiring has faults after the delay buffers"
+    }
+    reports::timing eco_delay_ss_func
+    stage::save $design eco
+    write_verilog $stage::out/$design.eco.v
+    reports::cells eco
   }
   check_func - check_shift {
     # Setup at SS of the written database in one mode. A swap that the shift step takes back

@@ -126,13 +126,7 @@ set_propagated_clock [all_clocks]
 
 check_antennas
 
-# Fillers
-# Decoupling cells of 4 to 22 sites take the gaps first, and the 1- and 2-site fillers what is
-# left. Run 10, filled with the small fillers alone, held 3.46 million spacer instances, about
-# 97% of its instances, and its routed database took 1.07 GB. The sign-off command sizes the
-# memory of each of its steps by the database, and at that size ran them one at a time.
-set spacer_cells [concat {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-  DECAPx1_ASAP7_75t_R} $filler_cells]
+# Fillers: decoupling cells first, then the small fillers (spacer_cells in the settings)
 filler_placement $spacer_cells
 global_connect
 check_placement

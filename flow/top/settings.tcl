@@ -115,4 +115,10 @@ set route_shift_hold_margin 2
 set route_end_iteration 64
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+# Decoupling cells of 4 to 22 sites take the gaps first, and the 1- and 2-site fillers what is
+# left. Run 10, filled with the small fillers alone, held 3.46 million spacer instances, about
+# 97% of its instances, and its routed database took 1.07 GB. The sign-off command sizes the
+# memory of each of its steps by the database, and at that size ran them one at a time.
+set spacer_cells [concat {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
+  DECAPx1_ASAP7_75t_R} $filler_cells]
 set shift_sdc constraints/zs_top.shift.sdc
