@@ -1,9 +1,10 @@
-# zs_top ECO on the routed database: threshold swaps on the cells of late paths
+# zs_top ECO on the routed database: threshold swaps on the cells of late paths, then slower
+# twins and delay buffers for hold in the flat design
 #
 # The routed top's last setup misses are a few picoseconds on port paths, where hold cells stand
 # between the port and the register. A cell changed for its LVT or SLVT twin keeps its footprint,
-# pin shapes and wires, so this ECO changes no routing: the database, DEF, netlist and GDS are
-# written again, and the extraction of the route stage still holds.
+# pin shapes and wires, so the swaps change no routing. Only the flat_delay step below routes,
+# incrementally, and the stage's rules extract the written DEF again after it.
 #
 # The route stage's own extraction read up to 8 ps more slack than the sign-off command on the
 # port paths of run 9, so the wires are extracted again first, by OpenROAD from the routed DEF.
