@@ -168,6 +168,16 @@ outside. The slices stand on a 0.192 um grid in the top so that their pins
 meet the top's M4 and M6 tracks. A chip that places the unit should keep it
 on the same grid.
 
+The slice's supply pins are eleven M6 stripes of VDD and eleven of VSS,
+each across the slice's width. Its abstract writes each stripe as the
+pieces between the crossings of the slice's own M5 straps (5.4 um apart
+over most of the width), because the slice's current enters a stripe at
+those crossings, and a drop analysis of the top gives each pin shape of an
+instance one node at its centre. Written as whole stripes, every slice's
+current entered the top's grid at the slice's centre column: 6.5% drop,
+against 1.18% in pieces on the same layout (*Top ECO on the routed
+database*, IR drop sections). The metal described is the same.
+
 Macro placement and count
 -------------------------
 
