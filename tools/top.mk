@@ -23,7 +23,8 @@ TOP_SCRIPTS := flow/top/settings.tcl flow/common/kit.tcl flow/common/stage.tcl \
   flow/common/scan.tcl flow/common/pins.tcl flow/common/reports.tcl $(FLOW_HOOK)
 TOP_LAYOUT_VIEWS := SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB_SS=$(TOP_SLICE_LIB_SS) SLICE_LIB_FF=$(TOP_SLICE_LIB_FF)
 
-.PHONY: top-synth top-floorplan top-place top-check top-picture top-early top-cts top-route top-eco top-gds top-views top-signoff
+.PHONY: top-synth top-floorplan top-place top-check top-picture top-early top-cts top-route top-eco top-gds top-views top-signoff \
+  top-routed-picture
 
 # Synthesis
 $(TOP_DIR)/stamps/synth: FORCE $(KIT_MANIFEST) $(TOP_SLICE_LIB_SS)
@@ -179,7 +180,15 @@ $(TOP_DIR)/place/zs_top.congestion.png: $(TOP_PLACE) flow/top/picture.tcl
 
 top-picture: $(TOP_DIR)/place/zs_top.congestion.png
 
-ALL_RESULTS += top-check top-picture top-gds top-views
+# Picture of the routed top after its ECO (runs/top_eco.png is a copy)
+$(TOP_DIR)/eco/zs_top.routed.png: $(TOP_ECO) flow/top/routed_picture.tcl
+	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT_DIR) PICTURE_DEF=$(TOP_ECO_DEF) PICTURE_SLICE_LEF=$(TOP_SLICE_LEF) \
+	  PICTURE_IMAGE=$@ $(OPENROAD) -exit -no_splash -threads $(FLOW_THREADS) flow/top/routed_picture.tcl \
+	  > $(TOP_DIR)/eco/routed_picture.log 2>&1 || { tail -n 20 $(TOP_DIR)/eco/routed_picture.log; exit 1; }
+
+top-routed-picture: $(TOP_DIR)/eco/zs_top.routed.png
+
+ALL_RESULTS += top-check top-picture top-gds top-views top-routed-picture
 synth: top-synth
 floorplan: top-floorplan
 place: top-place
