@@ -33,9 +33,9 @@
 #
 # The flat steps are there because the port budgets count from the registers' mean clock
 # arrival, and in the flat design that mean takes in every slice's registers, which the tree
-# clocks 70 to 80 ps before the top's at FF. An input port's hold path thus has about 13 ps less
-# slack flat than at the top alone, more than the hold aim, and a few ends that meet the aim at
-# the top miss flat.
+# clocks 70 to 80 ps before the top's at FF. The input budgets then start 17.8 ps earlier at FF
+# (372.6 ps against 390.4 ps on run 12), more than the hold aim, and a few ends that meet the
+# aim at the top miss flat.
 # Each mode has a session of its own, because constraints read on top of another mode's add to
 # them rather than take their place.
 
