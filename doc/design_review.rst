@@ -144,11 +144,12 @@ run yet", the fix is untested.
        notes*.
      - Static drop at both levels with the workload's power,
        ``runs/slice_route.rst`` and ``runs/top_route.rst``
-     - slice 0.38%, passed; top: run 9's IR step read 1.06% on VDD with
-       the top's own cells alone. Run 11, with each slice's 40 mW of its
-       own run counted as well, fails: 6.50% on VDD and 6.61% on VSS, at
-       one node of a slice's supply pin, and at most 1.6% elsewhere
-       (``runs/top_eco.rst``); open
+     - slice 0.38%, passed; top 1.18% on VDD and 1.16% on VSS with each
+       slice's 40 mW counted, passed in run 12's sign-off
+       (``runs/top_eco.rst``). The slice's abstract gives its supply stripes
+       in pieces at its own strap crossings; as whole stripes, the drop
+       analysis took each slice's current at the stripes' centres and read
+       6.50%
    * - 10
      - The forwarding loop was estimated at 400 ps. With the kit's scan flop
        (73 to 94 ps clock to output at SS) and a 24-bit compare with

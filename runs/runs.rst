@@ -174,7 +174,7 @@ or flat.
      - 
      - 
      - 
-   * - ``top_eco`` run 10, threshold swaps on run 9, run of record
+   * - ``top_eco`` run 10, threshold swaps on run 9
      - 1013284
      - GDS, views; sign-off stopped at 4 h 8 min
      - +5.0
@@ -201,6 +201,24 @@ or flat.
      - as run 9
      - 0 (router)
      - as run 10
+   * - ``top_eco`` run 11, IR with the slice's supply pins in pieces
+     - 6f49420
+     - ``signoff --only ir``: 1.18% VDD, 1.16% VSS, pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - as run 10
+   * - ``top_eco`` run 12, flat hold ECO, run of record
+     - 6ef6d3c
+     - GDS, views, SIGNOFF PASS; flat timing passes at SS and FF
+     - +5.0, flat +14.4
+     - 0
+     - +9.9 ps at FF, flat +1.3 ps
+     - as run 9
+     - 0
+     - 430.76 x 559.98 um die, 47.5%
 
 Records: ``slice_place.rst``, ``slice_route.rst``, ``top_place.rst``,
 ``top_route.rst``, ``top_eco.rst``, ``function.rst``. ``signoff.csv`` holds

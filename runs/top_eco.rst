@@ -5,7 +5,9 @@ Top ECO on the routed database
 run 9's routed top (``runs/top_route.rst``, commit 536a46a), 4 threads. This
 is run 10: run 9's placement, clock trees and wires, with 108 cells changed
 for their faster threshold twins. Run 11 (commit 3f4eba3) is run 10 with
-other spacer cells (last section), and is now what ``make`` builds.
+other spacer cells. Run 12 (commit 6ef6d3c) adds the ECO's flat hold steps
+and the slice abstract with its supply pins in pieces (last sections), and
+is what ``make`` now builds.
 
 Why an ECO, and why a new extraction
 ------------------------------------
@@ -187,7 +189,10 @@ MB). Fillers come after detailed routing, so the wires are those of run 10
 (the detailed-route SPEF has the same size to the byte) and the ECO makes
 the same 108 swaps with the same figures. The routed floorplan check on it
 took 3.2 minutes where run 10's took 12, and scan shift through every chain
-passes. Run 11 has not been through the sign-off command yet.
+passes. Run 11's whole sign-off run (commit 17126a0) ran its steps side by side
+and had passed lock, size, structure, design, bench, coverage, equiv,
+rtl, crossings, mutants, gatesim, placement, grid, macros and lvs after 52
+minutes, when it was stopped for run 12.
 
 IR drop on run 11
 -----------------
@@ -226,5 +231,192 @@ to the feed points. The M6 segments on either side of a slice's node carry
 the check draws each slice's current at that one node while the slice's own
 grid spreads it over all its pins, has not been traced. VSS reads 6.61%
 at such a node of ``u_slice7`` (46.3 mV). The ir check fails on both
-supplies (``FAIL ir 0 of 2 items passed``); the miss is in
-``signoff/pending``.
+supplies (``FAIL ir 0 of 2 items passed``); the miss was put in
+``signoff/pending``. The cause is traced in the section on run 12 below.
+
+Run 12: the ECO closes flat hold
+--------------------------------
+
+.. image:: top_eco.png
+   :width: 400px
+
+Run 12's routed top (``make top-routed-picture``, supply nets hidden): the
+west strip's logic and wiring, the column of eight slices, the east strip
+with the flush FIFO, and the north band.
+
+``make top-gds top-views`` at commit 6ef6d3c (4 threads, 8 for the one
+routing step). Floorplan, placement, clock trees and routing are those of
+run 11 (the routed DEF has the same SHA-256). After the hold steps the ECO
+now runs two flat rounds (``flow/top/eco.tcl``):
+
+1. ``flat_ends``, FF, functional, flat: the written top netlist with every
+   slice's routed netlist and OpenROAD extraction under its instance, as
+   flat timing reads them. Nine ends under +1 ps, four of them negative
+   (the four of run 10's flat timing).
+2. ``flat_swaps``, SS, functional, top: on each listed end, cells of its
+   worst flat hold path go to their slower twin (SLVT to LVT, LVT to RVT),
+   the last cell first, each kept only if every path through it still meets
+   +5 ps of setup, until the delay added to the end's hold path at SS is 2.5
+   times the hold missing at FF. Ten swaps: ``_085237_`` AO21 LVT to RVT,
+   ``_069894_``, ``_085052_``, ``_069897_`` AO32 SLVT to LVT, ``_069887_``,
+   ``rebuffer30603``, ``hold36723``, ``_067450_`` SLVT to LVT, ``_084793_``
+   and ``_085198_`` LVT to RVT.
+3. ``flat_ends`` again: one end left, ``g_port[3].u_port.push_slot`` at
+   -1.14 ps. Every other cell on its path also lies on input-port setup
+   paths at +5 ps, so no swap there kept setup.
+4. ``flat_delay``, SS, functional: a BUFx2 RVT (``flat_hold_delay50031``)
+   in front of that register, placed and routed incrementally by the layout
+   tool in a trial that is kept only with no routing violation and the end's
+   setup above +5 ps (50.2 ps on the tool's extraction); the decoupling cells
+   and fillers are laid again and the wiring check finds no fault.
+5. The written DEF is extracted again in OpenROAD, and the setup checks of
+   both modes read that SPEF.
+
+.. list-table:: ECO figures of run 12 (ps)
+   :header-rows: 1
+
+   * - Figure
+     - Run 11
+     - Run 12
+   * - Setup at SS, functional (ECO check, OpenROAD extraction)
+     - +5.0
+     - +5.0
+   * - Setup at SS, shift
+     - +109.1
+     - +109.1
+   * - Threshold swaps for setup, kept after both hold steps
+     - 108
+     - 108
+   * - Slower twins and delay buffers for flat hold
+     - none
+     - 10 and 1
+   * - SLVT share of cells (routed floorplan check)
+     - 14.3%
+     - 14.3%
+
+``make flat-timing`` on run 12 (each slice's routed netlist and OpenROAD
+extraction under its instance, one corner and mode a session):
+
+.. list-table:: Flat timing of run 12 (ps, clock ``clk``)
+   :header-rows: 1
+
+   * - Corner, mode
+     - Setup
+     - Hold
+     - Result
+   * - SS, functional
+     - +14.4
+     - +23.0
+     - pass
+   * - SS, shift
+     - +4,137.5
+     - +23.0
+     - pass
+   * - FF, functional
+     - +110.0
+     - +1.3
+     - pass
+   * - FF, shift
+     - +4,550.7
+     - +1.3
+     - pass
+
+At the top alone (a session at FF, functional, on the ECO's SPEF) the four
+ends of run 10's flat misses read +28.2 ps (``push_slot``, with its delay
+buffer), +19.9 and +20.5 ps (``load_pos[2]`` and ``[3]``) and +20.2 ps
+(``older[18]``) of hold. The input budgets start at 390.4 ps there and at
+372.6 ps flat, because the flat design's mean clock arrival takes in every
+slice's registers.
+
+``reg_clk`` and the asynchronous and path-delay groups pass as well. The
+routed floorplan check (utilization 47.5% without taps, fillers and decaps,
+SLVT 14.3%), scan shift through all six chains (59,374 flops) and the
+withdrawn-macro check pass on run 12.
+
+IR drop: the slice's supply pins in pieces
+------------------------------------------
+
+The drop analysis that the sign-off command runs gives each pin shape of an
+instance one node at the shape's centre and joins all of an instance's
+shapes to one node that draws the instance's current, through a connection
+of a milliohm. The slice's VDD and VSS pins were eleven M6 stripes of 219
+um each, so each slice's 57 mA entered the top's grid at eleven points on
+the slice's centre column: 2 to 3 mA went each way along a stripe to the
+nearest M7 strap (5 to 7 um of 0.288 um M6, about 15 mV, read from the
+IR step's current file), and from there the whole slice's current rose to
+the mesh through the straps at that column. This accounts for run 11's
+6.50%. Inside the slice the current reaches each
+stripe from the slice's M5 straps at every crossing, 5.4 um apart over most
+of its width.
+
+``scripts/abstract_supply.py`` now writes each stripe of the abstract as
+the pieces between those crossings (50 straps, 550 pieces a supply). The
+pieces cover exactly the stripe, so the top's floorplan, placement, clock
+trees and routing did not change (the DEF of each stage has the same
+SHA-256 as run 11's). ``signoff run --only ir`` with that abstract on run
+11's layout: VDD 1.18% (8.24 mV worst, 2.66 mV average) and VSS 1.16%
+(8.12 mV), against 2.5%, ir PASS on both supplies. With the slice's own
+0.38%, the total stays under the shared 3%. The ``signoff/pending`` row of
+run 11's miss is removed.
+
+Run 12's sign-off
+-----------------
+
+``signoff run signoff/zs_top.toml --record`` on run 12's DEF and merged GDS
+(commit 6ef6d3c), patience 4, with an empty ``signoff/pending``. The
+steps now ran side by side. The census of port paths took about 2 h 10
+min in each mode, the two modes at once, and its checks (sdc, constrained,
+exceptions, clocks) reported 3 h 12 min into the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, size, structure, design, bench, coverage, equiv, rtl, crossings
+     - pass
+   * - mutants
+     - pass; the same two survivors as before (``runs/function.rst``)
+   * - gatesim
+     - pass, 24 of 24 runs
+   * - lvs, parasitics, corners, placement, grid, macros
+     - pass
+   * - drc
+     - pass on 493 of 2,464 windows
+   * - electrical
+     - pass, 13 of 13 items
+   * - slack
+     - pass, 39 of 39 items. Worst slack of each report: setup at SS +5.0
+       ps (func) and +109.1 ps (shift), at TT +94.4 and +279.8 ps, at FF
+       +136.4 and +372.3 ps; hold +26.0 ps at SS, +15.8 ps at TT and +9.9
+       ps at FF, the same in both modes
+   * - sdc, constrained, exceptions, clocks
+     - pass (21, 19, 3 and 16 items)
+   * - power
+     - pass; each slice counts with the 39.98 mW of its own run
+   * - ir
+     - pass: VDD 1.18% (8.24 mV worst, 2.66 mV average) and VSS 1.16%
+       (8.12 mV), against 2.5%, with each slice's 40 mW
+   * - routing, levels
+     - pass (6 of 6, and 1 of 1: the slice's own run is SIGNOFF PASS);
+       goals pass, 4 of 4
+
+The run ended after 3 h 39 min with the verdict, and wrote its figures to
+``runs/signoff.csv``::
+
+  PASS  ir           2 of 2 items passed, 13027 s
+  PASS  routing      6 of 6 items passed, 13127 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        4 of 4 items passed, 0 s
+  SIGNOFF PASS zs_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures: 376.14 mW on the workload, setup +4.99 ps and hold +9.86 ps,
+96,214 timed ends, 14,678 um2 of top cells, 2.05 m of wire.
+
+The exceptions check names the functional false path to the slices'
+``scan_in`` pins (``constraints/zs_top.func.sdc`` line 78) as one that it
+does not prove itself. Its reason stands in the constraints: with
+``scan_en`` held low a slice's ``scan_in`` reaches only the scan input of
+its chain's first flop, which the slice's floorplan check holds, so nothing
+that arrives there is captured in the functional mode; the links are timed
+in the shift mode.
