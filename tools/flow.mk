@@ -7,11 +7,15 @@ FLOW_THREADS ?= 4
 # Tool versions join every stage's content stamp, so a new tool reruns the stages.
 GATESYN_VERSION := $(shell $(GATESYN) --version 2>/dev/null | head -n 1 | tr ' ' '_')
 LAYPNR_VERSION := $(shell $(LAYPNR) -version 2>/dev/null | head -n 1 | tr ' ' '_')
+OPENROAD_VERSION := $(shell $(OPENROAD) -version 2>/dev/null | head -n 1 | tr ' ' '_')
 
 # Settings of the layout tool's own, sourced by each layout stage
 FLOW_HOOK := tools/laypnr_hooks.tcl
 # laypnr's own steps in the route stages
 FLOW_ROUTE_STEPS := tools/laypnr_route.tcl
+# The route stages' last repair reads OpenROAD's extraction of the layout, which sign-off runs.
+FLOW_SIGNOFF_RC := flow/common/signoff_rc.tcl flow/common/extract.tcl
+FLOW_SIGNOFF_RC_ENV = FLOW_EXTRACTOR=$(OPENROAD) FLOW_EXTRACT_THREADS=$(ROUTE_THREADS)
 # laypnr's own steps for edits on the routed top, in its ECO stage
 FLOW_ECO_STEPS := tools/laypnr_eco.tcl
 

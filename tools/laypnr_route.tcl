@@ -17,3 +17,18 @@ proc route::repair_on_extracted {hold_margin rules layer_min layer_max {effort n
   }
   repair_routed_timing {*}$options
 }
+
+# Edits on the routed design, as the ECO makes them: open before the first edit, then place and
+# route what changed in detail. Returns the count of routing violations.
+proc route::edits_open {} {
+  follow_edits
+}
+
+proc route::route_edits {rules} {
+  set result [follow_edits -detailed -extract_args [list -ext_model_file $rules]]
+  if {![dict exists $result violations]} {
+    error "route: the routing of the edits gives no count of violations ($result)"
+  }
+  global_route -end_incremental
+  return [dict get $result violations]
+}

@@ -41,11 +41,11 @@ $(SLICE_CTS): $(SLICE_DIR)/stamps/cts
 ROUTE_THREADS ?= 8
 
 $(SLICE_DIR)/stamps/route: FORCE $(SLICE_CTS)
-	@scripts/stamp.sh $@ $(SLICE_CTS) flow/slice/route.tcl flow/common/clock.tcl flow/common/vias.tcl $(FLOW_ROUTE_STEPS) $(SLICE_FUNC_SDC) $(SLICE_SHIFT_SDC) /opt/signoff/sdc.tcl \
-	  $(SLICE_SCRIPTS) $(KIT_MANIFEST) -- $(LAYPNR_VERSION) $(ROUTE_THREADS)
+	@scripts/stamp.sh $@ $(SLICE_CTS) flow/slice/route.tcl flow/common/clock.tcl flow/common/vias.tcl $(FLOW_ROUTE_STEPS) $(FLOW_SIGNOFF_RC) $(SLICE_FUNC_SDC) $(SLICE_SHIFT_SDC) /opt/signoff/sdc.tcl \
+	  $(SLICE_SCRIPTS) $(KIT_MANIFEST) -- $(LAYPNR_VERSION) $(OPENROAD_VERSION) $(ROUTE_THREADS)
 
 $(SLICE_ROUTE): $(SLICE_DIR)/stamps/route
-	$(call layout,flow/slice/route.tcl,$(SLICE_CTS),$(SLICE_DIR)/route,$(SLICE_DIR)/route/route.log,FLOW_ROUTE_STEPS=$(FLOW_ROUTE_STEPS),$(ROUTE_THREADS))
+	$(call layout,flow/slice/route.tcl,$(SLICE_CTS),$(SLICE_DIR)/route,$(SLICE_DIR)/route/route.log,FLOW_ROUTE_STEPS=$(FLOW_ROUTE_STEPS) $(FLOW_SIGNOFF_RC_ENV),$(ROUTE_THREADS))
 
 $(SLICE_ROUTE_DEF): $(SLICE_ROUTE)
 
@@ -66,4 +66,4 @@ $(SLICE_DIR)/views/zs_slice.lef: $(SLICE_DIR)/stamps/views
 	  || { tail -n 5 $(SLICE_DIR)/views/abstract.log; rm -f $@; exit 1; }
 
 $(SLICE_DIR)/views/zs_slice_%.lib: $(SLICE_DIR)/stamps/views
-	$(call layout,flow/slice/views.tcl,$(SLICE_ROUTE),$(SLICE_DIR)/views,$(SLICE_DIR)/views/$*.log,FLOW_VIEW=$*)
+	$(call layout,flow/slice/views.tcl,$(SLICE_ROUTE),$(SLICE_DIR)/views,$(SLICE_DIR)/views/$*.log,FLOW_VIEW=$* FLOW_SPEF=$(SLICE_DIR)/route/zs_slice.route.spef)

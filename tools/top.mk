@@ -68,12 +68,12 @@ $(TOP_CTS): $(TOP_DIR)/stamps/cts
 
 # Global and detailed routing, fillers, the routed netlist and its parasitics
 $(TOP_DIR)/stamps/route: FORCE $(TOP_CTS)
-	@scripts/stamp.sh $@ $(TOP_CTS) flow/top/route.tcl flow/common/clock.tcl $(FLOW_ROUTE_STEPS) $(TOP_FUNC_SDC) constraints/zs_top.shift.sdc \
-	  /opt/signoff/sdc.tcl $(TOP_SCRIPTS) $(TOP_SLICE_LIB_SS) $(TOP_SLICE_LIB_FF) $(KIT_MANIFEST) \
-	  -- $(LAYPNR_VERSION) $(ROUTE_THREADS)
+	@scripts/stamp.sh $@ $(TOP_CTS) flow/top/route.tcl flow/common/clock.tcl $(FLOW_ROUTE_STEPS) $(FLOW_SIGNOFF_RC) $(TOP_FUNC_SDC) constraints/zs_top.shift.sdc \
+	  /opt/signoff/sdc.tcl $(TOP_SCRIPTS) $(TOP_SLICE_LIB_SS) $(TOP_SLICE_LIB_FF) $(TOP_SLICE_LEF) $(KIT_MANIFEST) \
+	  -- $(LAYPNR_VERSION) $(OPENROAD_VERSION) $(ROUTE_THREADS)
 
 $(TOP_ROUTE): $(TOP_DIR)/stamps/route
-	$(call layout,flow/top/route.tcl,$(TOP_CTS),$(TOP_DIR)/route,$(TOP_DIR)/route/route.log,$(TOP_LAYOUT_VIEWS) FLOW_ROUTE_STEPS=$(FLOW_ROUTE_STEPS),$(ROUTE_THREADS))
+	$(call layout,flow/top/route.tcl,$(TOP_CTS),$(TOP_DIR)/route,$(TOP_DIR)/route/route.log,$(TOP_LAYOUT_VIEWS) FLOW_ROUTE_STEPS=$(FLOW_ROUTE_STEPS) $(FLOW_SIGNOFF_RC_ENV) FLOW_EXTRACT_LEFS=$(TOP_SLICE_LEF),$(ROUTE_THREADS))
 
 $(TOP_ROUTE_DEF): $(TOP_ROUTE)
 
@@ -88,7 +88,6 @@ TOP_ECO_DEF := $(TOP_DIR)/eco/zs_top.eco.def
 TOP_ECO_NETLIST := $(TOP_DIR)/eco/zs_top.eco.v
 TOP_ECO_SPEF := $(TOP_DIR)/eco/zs_top.extracted.spef
 TOP_ECO_VIEWS := $(TOP_LAYOUT_VIEWS) FLOW_SPEF=$(TOP_ECO_SPEF) FLOW_ECO_STEPS=$(FLOW_ECO_STEPS)
-OPENROAD_VERSION := $(shell $(OPENROAD) -version 2>/dev/null | head -n 1 | tr ' ' '_')
 
 # The flat steps read the slice's routed netlist and its OpenROAD extraction, as flat timing does.
 TOP_ECO_FLAT := FLOW_FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLOW_FLAT_SLICE_SPEF=$(FLAT_SLICE_EXTRACTED)
