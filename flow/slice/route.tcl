@@ -12,6 +12,7 @@ if {![info exists ::env(FLOW_ROUTE_STEPS)] || $::env(FLOW_ROUTE_STEPS) eq ""} {
 }
 source $::env(FLOW_ROUTE_STEPS)
 source flow/common/vias.tcl
+source flow/common/signoff_rc.tcl
 
 # The tree is built, so the port budgets count from the registers' mean clock arrival.
 set ::clock_tree_built 1
@@ -65,6 +66,14 @@ route::repair_on_extracted $route_shift_hold_margin $kit::dir/rcx_patterns.rules
   $route_layer_min $route_layer_max
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
+
+# Repair on the sign-off extraction
+# Hold keeps the 6 ps that a slice copy loses in flat timing at the top.
+set route_signoff_rounds 2
+set route_signoff_setup_aim 5
+set route_signoff_hold_aim 6
+signoff_rc::repair $design $route_signoff_rounds $route_signoff_setup_aim $route_signoff_hold_aim \
+  $func_sdc $kit::dir/rcx_patterns.rules
 check_antennas
 
 # Supply via pads over the macros: pdngen makes them as tall as the macros' 0.096 um M4 bars,
@@ -80,10 +89,10 @@ check_placement
 
 stage::save $design route
 
-# Timing on extracted wires
-extract_parasitics -ext_model_file $kit::dir/rcx_patterns.rules
-write_spef $stage::out/$design.route.spef
-read_spef $stage::out/$design.route.spef
+# Timing on the sign-off extraction, whose SPEF the views and flat timing read
+signoff_rc::read $design.route $stage::out/$design.route.def
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
 reports::timing route
 reports::hold route
 reports::clock route

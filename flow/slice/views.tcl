@@ -21,8 +21,9 @@ if {$view eq "abstract"} {
   set slice_views_without_driver 1
   stage::open_database $::env(FLOW_IN) [list $view] $func_sdc $dont_use_cells
   set_propagated_clock [all_clocks]
-  extract_parasitics -ext_model_file $kit::dir/rcx_patterns.rules
-  write_spef $stage::out/${design}_$view.spef
+  # The route stage's SPEF is OpenROAD's extraction, which sign-off reads; the rules have one
+  # model, so the same wires serve every corner.
+  file copy -force $::env(FLOW_SPEF) $stage::out/${design}_$view.spef
   read_spef $stage::out/${design}_$view.spef
   write_timing_model -corner $view -library_name ${design}_$view $stage::out/${design}_$view.lib
 }

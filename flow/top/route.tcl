@@ -11,6 +11,7 @@ if {![info exists ::env(FLOW_ROUTE_STEPS)] || $::env(FLOW_ROUTE_STEPS) eq ""} {
   error "route: FLOW_ROUTE_STEPS names no file for the routed repair"
 }
 source $::env(FLOW_ROUTE_STEPS)
+source flow/common/signoff_rc.tcl
 
 # The trees are built, so the port budgets count from the registers' mean clock arrival.
 set ::clock_tree_built 1
@@ -124,6 +125,14 @@ unset_path_exceptions -hold -to $shift_data_outputs
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 
+# Repair on the sign-off extraction
+# The aims are the ECO's.
+set route_signoff_rounds 2
+set route_signoff_setup_aim 5
+set route_signoff_hold_aim 8
+signoff_rc::repair $design $route_signoff_rounds $route_signoff_setup_aim $route_signoff_hold_aim \
+  $func_sdc $kit::dir/rcx_patterns.rules
+
 check_antennas
 
 # Fillers: decoupling cells first, then the small fillers (spacer_cells in the settings)
@@ -134,11 +143,11 @@ check_placement
 stage::save $design route
 write_verilog $stage::out/$design.route.v
 
-# Timing on extracted wires
+# Timing on the sign-off extraction
 # The kit has one set of extraction rules, so one SPEF serves every corner.
-extract_parasitics -ext_model_file $kit::dir/rcx_patterns.rules
-write_spef $stage::out/$design.route.spef
-read_spef $stage::out/$design.route.spef
+signoff_rc::read $design.route $stage::out/$design.route.def
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
 reports::timing route
 reports::hold route
 reports::clock route
