@@ -54,6 +54,16 @@ reports::hold groute
 detailed_route -bottom_routing_layer $route_layer_min -top_routing_layer $route_layer_max \
   -output_drc $stage::out/reports/route_drc.rpt -droute_end_iter $route_end_iteration
 
+# Repair on the sign-off extraction
+# The rounds come before the shift mode's repair, because constraints read on top of another
+# mode's add to them: after it, the shift mode's scan output budgets stay and read -4.8 ns.
+# Hold keeps the 6 ps that a slice copy loses in flat timing at the top.
+set route_signoff_rounds 2
+set route_signoff_setup_aim 5
+set route_signoff_hold_aim 6
+signoff_rc::repair $design $route_signoff_rounds $route_signoff_setup_aim $route_signoff_hold_aim \
+  $func_sdc $kit::dir/rcx_patterns.rules
+
 # Shift mode hold
 # Shift gives the data and scan inputs no minimum delay, where the functional mode gives them
 # 20 ps, so their hold is repaired once more under the shift constraints, on extracted wires
@@ -67,13 +77,6 @@ route::repair_on_extracted $route_shift_hold_margin $kit::dir/rcx_patterns.rules
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 
-# Repair on the sign-off extraction
-# Hold keeps the 6 ps that a slice copy loses in flat timing at the top.
-set route_signoff_rounds 2
-set route_signoff_setup_aim 5
-set route_signoff_hold_aim 6
-signoff_rc::repair $design $route_signoff_rounds $route_signoff_setup_aim $route_signoff_hold_aim \
-  $func_sdc $kit::dir/rcx_patterns.rules
 check_antennas
 
 # Supply via pads over the macros: pdngen makes them as tall as the macros' 0.096 um M4 bars,

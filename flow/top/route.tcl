@@ -93,6 +93,16 @@ route::repair_on_extracted 8 $kit::dir/rcx_patterns.rules $route_layer_min $rout
 # extraction and weighs those misses against setup, still under the functional constraints alone.
 route::repair_on_extracted 8 $kit::dir/rcx_patterns.rules $route_layer_min $route_layer_max all
 
+# Repair on the sign-off extraction
+# The rounds come before the shift mode's repair, because constraints read on top of another
+# mode's add to them: after it, the shift mode's scan output budgets stay and read -4.8 ns.
+# The aims are the ECO's.
+set route_signoff_rounds 2
+set route_signoff_setup_aim 5
+set route_signoff_hold_aim 8
+signoff_rc::repair $design $route_signoff_rounds $route_signoff_setup_aim $route_signoff_hold_aim \
+  $func_sdc $kit::dir/rcx_patterns.rules
+
 # Shift mode hold
 # The scan inputs and outputs are constrained in shift alone, so their hold is repaired under the
 # shift constraints on extracted wires. The data inputs and outputs are left out: both modes give
@@ -124,14 +134,6 @@ unset_path_exceptions -hold -from $shift_data_inputs
 unset_path_exceptions -hold -to $shift_data_outputs
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
-
-# Repair on the sign-off extraction
-# The aims are the ECO's.
-set route_signoff_rounds 2
-set route_signoff_setup_aim 5
-set route_signoff_hold_aim 8
-signoff_rc::repair $design $route_signoff_rounds $route_signoff_setup_aim $route_signoff_hold_aim \
-  $func_sdc $kit::dir/rcx_patterns.rules
 
 check_antennas
 
