@@ -1,4 +1,4 @@
-# Hand-off set for chip integration
+# Hand-off set for chip integration and its read-back checks
 #
 # These rules name the layout stages' files by path and never as prerequisites, so nothing here
 # starts a layout stage, and a missing file stops them. They rerun on new content of what they
@@ -7,12 +7,16 @@
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff-work
 HANDOFF_THREADS ?= 1
+# Sign-off run of the top whose timing facts the model is compared with
+HANDOFF_SIGNOFF ?= $(TOP_DIR)/signoff
 # Commit of the layout, when it differs from the checkout's (recorded in the manifest)
 HANDOFF_LAYOUT_COMMIT ?=
+HANDOFF_TOLERANCE_PS ?= 3
 
 HANDOFF_CORNERS := ss ff tt
+HANDOFF_TIMED_CORNERS := ss ff
 
-.PHONY: handoff handoff-views
+.PHONY: handoff handoff-views handoff-check handoff-check-timing handoff-cases handoff-case-timing
 
 # Sessions on the routed layouts
 # One OpenROAD session a level, mode and corner reads the routed DEF and its SPEF under the
@@ -69,3 +73,61 @@ handoff-views: $(HANDOFF_MODE_SDC) $(TOP_DIR)/views/zs_top.spef $(HANDOFF_ARRIVA
 handoff: handoff-views
 	python3 scripts/handoff.py --build $(BUILD) --out $(HANDOFF_DIR) --work $(HANDOFF_WORK) \
 	  --layout-commit "$(HANDOFF_LAYOUT_COMMIT)"
+
+# Timing read-back
+# The top's Liberty model of each corner, as the one instance of a wrapper under the top's
+# functional SDC, against the sign-off run's port slacks. Give MODEL_CORNER, MODEL_LIB and
+# MODEL_OUT before it.
+MODEL_SESSION = KIT_DIR=$(KIT_DIR) MODEL_LEF=$(TOP_DIR)/views/zs_top.lef MODEL_SDC=constraints/zs_top.func.sdc \
+  $(OPENROAD) -exit -no_splash -threads $(HANDOFF_THREADS) scripts/timing_model.tcl
+# compare MODEL_TSV,CORNER
+compare_ports = python3 scripts/compare_port_timing.py $(1) $(HANDOFF_WORK)/top/func_$(2).tsv \
+  $(HANDOFF_SIGNOFF)/timing/func/$$(echo $(2) | tr a-z A-Z)/sta.tsv constraints/zs_top.func.sdc $(HANDOFF_TOLERANCE_PS)
+
+handoff-check-timing: $(foreach corner,$(HANDOFF_TIMED_CORNERS),$(HANDOFF_WORK)/top/func_$(corner).tsv)
+	@mkdir -p $(HANDOFF_WORK)/model
+	@status=0; \
+	for corner in $(HANDOFF_TIMED_CORNERS); do \
+	  out=$(HANDOFF_WORK)/model/$$corner; \
+	  echo "timing read-back: zs_top_$$corner.lib against the routed top, log in $$out.compare"; \
+	  if MODEL_CORNER=$$corner MODEL_LIB=$(TOP_DIR)/views/zs_top_$$corner.lib MODEL_OUT=$$out.tsv \
+	    MODEL_ARRIVALS=$(HANDOFF_WORK)/top/func_$$corner.tsv $(MODEL_SESSION) > $$out.log 2>&1; then \
+	    $(call compare_ports,$$out.tsv,$$corner) > $$out.compare; \
+	    test $$? -eq 0 || status=1; \
+	    grep -v '^FAIL: port' $$out.compare; \
+	    echo "$$(grep -c '^FAIL: port' $$out.compare) port failures listed in $$out.compare"; \
+	  else \
+	    tail -n 20 $$out.log; \
+	    echo "FAIL: the model session of $$corner stopped"; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# Bad views
+# Each case derives a bad view from a built one by the recipe under tests/cases/ and passes only
+# when the check fails on it with the line that the case names.
+HANDOFF_CASES := $(HANDOFF_WORK)/cases
+
+# The top's model fails the timing read-back on other ports too (runs/handoff.rst), so this
+# case also holds the named line absent from the built model's comparison.
+handoff-case-timing: $(HANDOFF_WORK)/top/func_ss.tsv
+	@mkdir -p $(HANDOFF_CASES)
+	python3 tests/cases/timing_slow_output/make_bad.py $(TOP_DIR)/views/zs_top_ss.lib $(HANDOFF_CASES)/zs_top_ss.lib
+	for view in built bad; do \
+	  library=$(TOP_DIR)/views/zs_top_ss.lib; \
+	  test $$view = built || library=$(HANDOFF_CASES)/zs_top_ss.lib; \
+	  MODEL_CORNER=ss MODEL_LIB=$$library MODEL_OUT=$(HANDOFF_CASES)/timing_$$view.tsv \
+	    MODEL_ARRIVALS=$(HANDOFF_WORK)/top/func_ss.tsv $(MODEL_SESSION) > $(HANDOFF_CASES)/timing_$$view.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF_CASES)/timing_$$view.log; exit 1; }; \
+	done
+	@$(call compare_ports,$(HANDOFF_CASES)/timing_built.tsv,ss) > $(HANDOFF_CASES)/timing_built.compare; \
+	  if grep -F -f tests/cases/timing_slow_output/expected $(HANDOFF_CASES)/timing_built.compare; then \
+	    echo "case timing_slow_output: the built model already fails the named line"; exit 1; fi
+	@$(call compare_ports,$(HANDOFF_CASES)/timing_bad.tsv,ss) > $(HANDOFF_CASES)/timing_bad.compare; \
+	  status=$$?; grep -F -f tests/cases/timing_slow_output/expected $(HANDOFF_CASES)/timing_bad.compare \
+	  && test $$status -eq 1 && echo "case timing_slow_output: the check fails as expected"
+
+handoff-cases: handoff-case-timing
+
+handoff-check: handoff-check-timing handoff-cases
