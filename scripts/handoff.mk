@@ -15,8 +15,10 @@ HANDOFF_TOLERANCE_PS ?= 3
 
 HANDOFF_CORNERS := ss ff tt
 HANDOFF_TIMED_CORNERS := ss ff
+PYTHON_EXE ?= python3
 
-.PHONY: handoff handoff-views handoff-check handoff-check-timing handoff-cases handoff-case-timing
+.PHONY: handoff handoff-views handoff-check handoff-check-timing handoff-check-abstract handoff-cases \
+  handoff-case-timing handoff-case-abstract
 
 # Sessions on the routed layouts
 # One OpenROAD session a level, mode and corner reads the routed DEF and its SPEF under the
@@ -104,6 +106,18 @@ handoff-check-timing: $(foreach corner,$(HANDOFF_TIMED_CORNERS),$(HANDOFF_WORK)/
 	done; \
 	exit $$status
 
+# Physical read-back
+# Each level's LEF against its GDS, pin by pin, with the kit's KLayout layer map.
+HANDOFF_LYT = $(KIT_DIR)/KLayout/asap7.lyt
+
+handoff-check-abstract:
+	@status=0; \
+	for level in slice top; do \
+	  $(PYTHON_EXE) scripts/check_abstract.py $(BUILD)/$$level/views/zs_$$level.lef $(BUILD)/$$level/gds/zs_$$level.gds \
+	    $(HANDOFF_LYT) || status=1; \
+	done; \
+	exit $$status
+
 # Bad views
 # Each case derives a bad view from a built one by the recipe under tests/cases/ and passes only
 # when the check fails on it with the line that the case names.
@@ -128,6 +142,14 @@ handoff-case-timing: $(HANDOFF_WORK)/top/func_ss.tsv
 	  status=$$?; grep -F -f tests/cases/timing_slow_output/expected $(HANDOFF_CASES)/timing_bad.compare \
 	  && test $$status -eq 1 && echo "case timing_slow_output: the check fails as expected"
 
-handoff-cases: handoff-case-timing
+handoff-case-abstract:
+	@mkdir -p $(HANDOFF_CASES)
+	sed -f tests/cases/abstract_pin_moved/lef.sed $(SLICE_DIR)/views/zs_slice.lef > $(HANDOFF_CASES)/zs_slice.lef
+	$(PYTHON_EXE) scripts/check_abstract.py $(HANDOFF_CASES)/zs_slice.lef $(SLICE_DIR)/gds/zs_slice.gds $(HANDOFF_LYT) \
+	  > $(HANDOFF_CASES)/abstract.log; \
+	  status=$$?; grep -F -f tests/cases/abstract_pin_moved/expected $(HANDOFF_CASES)/abstract.log \
+	  && test $$status -eq 1 && echo "case abstract_pin_moved: the check fails as expected"
 
-handoff-check: handoff-check-timing handoff-cases
+handoff-cases: handoff-case-timing handoff-case-abstract
+
+handoff-check: handoff-check-timing handoff-check-abstract handoff-cases
