@@ -1,0 +1,194 @@
+Hand-off set and read-back on run 12
+====================================
+
+``make handoff-views``, ``make handoff HANDOFF_LAYOUT_COMMIT=6ef6d3c`` and
+``make -k handoff-check`` with the scripts of commit 29769d6, on a copy of
+run 12's build: the top routed, extracted and merged at 6ef6d3c, the slice
+at 4e6fdd0, and the top's sign-off run of 6ef6d3c for reference. The
+sessions ran three at a time on one thread each. A top session takes about
+six minutes, most of it reading the DEF and the SPEF, a slice session two.
+
+The set
+-------
+
+``build/handoff`` holds 28 files in ``slice/``, ``top/`` and ``setup/``
+(about 840 MB), listed in ``MANIFEST.tsv`` with what each is, the make
+target that writes it, the checkout's commit and its SHA-256. The
+generator printed::
+
+  handoff: 8 slices of 18 fakeregfile_64x64 each, 144 in the top
+  check_withdrawn: PASS, none of 4 files names fakeregfile_128x64
+
+Four views had no rule before. The SDC of each mode is now written by an
+OpenROAD session on the routed layout at SS, so that the port budgets name
+the register nearest the mean clock arrival with the extracted wires. The
+views' own ``zs_top.sdc`` names another register
+(``g_feed[7].u_feed.quad_depth[0]``), which the layout tool chose in its
+views session, where no SPEF is read. The top's SPEF is a copy of its ECO's extraction.
+
+The same sessions read the worst slacks of each layout. At the top they
+equal the sign-off run's, since both read OpenROAD's extraction. The
+slice's sessions read the slice's views' SPEF, which is the layout tool's
+extraction, and differ from the slice's sign-off run by up to 8.8 ps.
+
+.. list-table:: Worst slack in ps, session against sign-off run
+   :header-rows: 1
+
+   * - Level, mode, corner
+     - Setup
+     - Hold
+   * - top, func, SS
+     - +4.99 (sign-off +4.99)
+     - +26.02 (+26.02)
+   * - top, func, TT
+     - +94.40 (+94.40)
+     - +15.82 (+15.82)
+   * - top, func, FF
+     - +136.45 (+136.45)
+     - +9.86 (+9.86)
+   * - top, shift, SS
+     - +109.10 (+109.10)
+     - +26.02 (+26.02)
+   * - slice, func, SS
+     - +28.48 (+33.97)
+     - +24.05 (+22.97)
+   * - slice, func, FF
+     - +227.67 (+236.49)
+     - +8.54 (+8.02)
+   * - slice, shift, SS
+     - +4,599.95 (+4,604.68)
+     - +24.05 (+16.53)
+
+Timing read-back
+----------------
+
+The top's Liberty model of each corner is the one instance of a wrapper in
+a fresh OpenROAD session, under ``constraints/zs_top.func.sdc``. The SDC
+counts its budgets from the mean clock arrival of the top's registers,
+which the model has none of, so every budget is moved by the arrival of the
+sign-off run's reference register (``u_load.beat_data[396]`` at SS,
+``u_issue.g_head[3].bank`` at FF), late for a late budget and early for an
+early one. The model's clock-to-output arcs carry no derate, so the SDC's
+5% applies to them as it does at the layout. With a derate of 1 on the
+model, the outputs read 20 to 45 ps more slack at SS than the layout (a
+median of 43 ps in setup and 36 ps in hold).
+
+The sign-off run's timing facts (``sta.tsv`` of each corner) give an output
+port's slack as an end of its own. An input appears only where it starts
+the worst path of some end. At SS the session reads the same slack at
+4,406 of the 4,421 inputs and sides that the facts list, and less at the
+other 15. So outputs are compared with the sign-off run, and inputs
+with the port slacks of the session on the routed top, which agrees with
+the sign-off run at all 1,348 output slacks and both worst slacks.
+
+.. list-table:: Model minus reference, port slacks beyond 3 ps
+   :header-rows: 1
+
+   * - Ports
+     - SS
+     - FF
+   * - 2,218 inputs, setup
+     - 243, worst -8.10 ps (``qin0_mark``)
+     - 160, worst -5.50 ps (``qin0_depth[141]``)
+   * - 2,218 inputs, hold
+     - 178, worst -13.55 ps (``qin3_mark``), +6.96 ps (``reg_addr[0]``)
+     - 167, worst +5.01 ps (``qin0_depth[141]``)
+   * - 671 outputs, setup
+     - 0, worst -1.19 ps
+     - 0, worst -0.73 ps
+   * - 671 outputs, hold
+     - 374, worst -8.60 ps (``flush_data[365]``)
+     - 0, worst -2.83 ps
+
+The check fails at both corners::
+
+  PORT TIMING FAIL (795 ports or facts beyond 3 ps or unmatched)
+  PORT TIMING FAIL (327 ports or facts beyond 3 ps or unmatched)
+
+Most of the inputs beyond 3 ps have long port nets. The model gives each
+input one pin capacitance, up to 17.8 fF on ``qin0_depth``, and the chip's
+driver sees it as a lumped load, where at the layout the same driver sees
+the net's resistance. Of the 325 inputs above 10 fF, 232 are beyond 3 ps,
+and of the 1,448 inputs at 6 fF or less, 4. On ``qin0_depth[177]`` at SS
+the driver's delay reads 33.4 ps into the model's 17.3 fF and 43.4 ps into
+the layout's net, and the model's setup arc more than makes up for it, so
+the model reads 7.2 ps less slack. The model reads setup tighter and hold looser on those ports: inputs' hold is
+up to 7.0 ps optimistic at SS and 5.0 ps at FF. The outputs' hold at SS
+reads up to 8.6 ps tighter on the model, on ``flush_data`` only
+(``flush_data[365]``: early clock-to-output 770.0 ps against 778.4 ps at
+the layout). ``qin3_mark`` is 13.6 ps tighter in hold at SS because the
+model's rising hold arc exceeds the layout's, where the falling edge is the
+worst at 84.6 ps.
+
+Eight ports are listed apart. ``scan_out[0]`` to ``scan_out[5]``,
+``rst_n`` and ``reg_rst_n`` are bounded by ``set_max_delay
+-ignore_clock_latency``, and a model carries the top's clock latency inside
+its arcs, so it reads them 131 to 633 ps off. A chip must take their bounds
+from the flat netlist or from these notes.
+
+Physical read-back
+------------------
+
+Each level's LEF against its GDS, with ``klayout`` and the layer map of
+the kit's KLayout technology (pins on datatype 251, labels on 2). Every GDS
+pin shape must stand in the LEF pin with the same layer and rectangle, so
+layer, edge and shape agree. The LEF's other shapes of a pin are the net's
+own wiring that ``scripts/abstract_pins.py`` adds in the 0.6 um strip: each
+must lie outside the layer's blockage, be covered by the layer's metal in
+the GDS and join the pin's net. Supply pins are compared layer by layer as
+merged regions, the slice's 550 pieces a supply against its eleven M6 pin
+stripes, and the top's grid (M1 to M9) against its drawn supply metal. The
+vias that the top's supply pins name are not compared.
+
+::
+
+  check_abstract: zs_slice: 831 signal pins, 831 GDS pin shapes, 2588 added LEF shapes of the pins' own wiring, 2 supply pins
+  ABSTRACT zs_slice PASS
+  check_abstract: zs_top: 2903 signal pins, 2903 GDS pin shapes, 9482 added LEF shapes of the pins' own wiring, 2 supply pins
+  ABSTRACT zs_top PASS
+
+A first version took a pin's wiring as its own only where the GDS names
+the net on the shape. Nine slivers of 5 nm at the top's east strip edge are
+via metal, which carries no net name in the GDS, and failed. The check now
+follows the metal that holds a sliver to the net's named wires.
+
+Bad views
+---------
+
+Each case derives a bad view from the built one by its recipe under
+``tests/cases/`` and passes only when the check fails with the named line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Recipe
+     - Failing line
+   * - ``timing_slow_output``
+     - ``flush_valid``'s late clock-to-output arc 25 ps slower
+       (``make_bad.py``)
+     - ``FAIL: port flush_valid setup: model 0.1245 ns against 0.1510 ns
+       (-26.50 ps)``
+   * - ``abstract_pin_moved``
+     - ``flush_data[101]`` of the slice's LEF one M4 track north
+       (``lef.sed``)
+     - ``FAIL: zs_slice pin flush_data[101]: shape differs, GDS M4
+       (219.858 35.136 219.942 35.160), LEF (219.849 35.136 219.942
+       35.160), (219.841 35.136 219.881 35.160)``
+
+Because the built model already fails the timing check, the timing case
+also requires that its line is absent from the built model's comparison.
+
+Not checked
+-----------
+
+* The timing read-back covers the functional mode at SS and FF. TT and the
+  shift mode were not compared.
+* The slice's Liberty model was not read back. Its port budgets hold only
+  inside the top, where the top's sign-off run times it.
+* The per-mode SDC files name the reference register that the SS session
+  chose. At FF and TT the sign-off run chooses another one
+  (``u_issue.g_head[3].bank`` at FF), and the arrival of the SDC's register
+  against the mean was not measured there.
+* The GDS holds the 144 macros as empty cells, so the physical read-back
+  of the slice compares its pins and supply only.
