@@ -98,8 +98,9 @@ unit builds its whole tree from that pin. The table gives it for run 12
 (commit 6ef6d3c), measured in an OpenROAD session on the ECO's DEF and SPEF
 with the slices' timing views, one corner a session (``make
 handoff-views``, file ``top/zs_top.clock_arrivals.tsv`` of the set). Times
-count from the clock edge at the pin and give the early and the late
-arrival, with the constraints' 5% derates. The reference register is the
+count from the clock edge at the pin, where the arrival is zero (the
+constraints' outside driver adds 3.9 to 5.0 ps before it at SS), and give
+the early and the late arrival with the constraints' 5% derates. The reference register is the
 one that the budgets of the sign-off run count from, the register nearest
 the mean.
 

@@ -69,7 +69,7 @@ link_design ${block}_wrapper
 
 # Budgets
 # The SDC counts its port budgets from the mean clock arrival of the block's registers, which a
-# model has none of, so the helper gives each budget the bare clock. Every budget is moved by
+# model has none of, so at_mean_arrival gives each budget the bare clock. Every budget is moved by
 # the arrival of the reference register that the layout's own session chose, its late arrival
 # for a late budget and its early arrival for an early one, as the timer counts them at the
 # layout: later for an input, earlier for an output.
