@@ -31,13 +31,21 @@ proc signoff_rc::read {name {def ""}} {
   return $spef
 }
 
-# Worst slack of one side (max or min) in the session as it stands
+# Worst slack of one side (max or min) in the session as it stands, over every path group: the
+# list holds one path a group, in no order of slack.
 proc signoff_rc::worst {side} {
   set paths [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1]
   if {![llength $paths]} {
     error "signoff_rc: no $side path to time"
   }
-  get_property [lindex $paths 0] slack
+  set worst ""
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
 }
 
 # Rounds of repair on the sign-off extraction, under the constraints that the caller read. Setup
