@@ -1,7 +1,8 @@
 #!/bin/bash
 # Landing checks: function, early constraints at both levels, the flow of both
-# levels to GDS and views, flat timing across the hierarchy, the floorplan checks,
-# scan shift and the four-state reset run. Each step is counted; any failure fails.
+# levels to GDS and views, flat timing across the hierarchy, equivalence of each
+# level's last netlist with its RTL, the floorplan checks, scan shift and the
+# four-state reset run. Each step is counted; any failure fails.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -48,6 +49,8 @@ step top-route make top-route
 step top-gds make top-gds
 step top-views make top-views
 step flat-timing make flat-timing
+step equiv-slice make equiv-slice
+step equiv-top make equiv-top
 step slice-route-check make slice-check-route
 step top-route-check make top-check-route
 step scan-shift-slice make scan-shift-slice
