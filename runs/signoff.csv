@@ -3,18 +3,18 @@ zs_slice,bench_max_latency_cycles,10
 zs_slice,bench_quads_per_cycle,4
 zs_slice,bench_same_position_gap_cycles,1
 zs_slice,bench_tile_swap_stall_cycles,0
-zs_slice,cell_area_um2,3935.33
+zs_slice,cell_area_um2,3932.26
 zs_slice,core_area_um2,12054.9
 zs_slice,die_area_um2,12351.9
 zs_slice,excepted_endpoints,0
 zs_slice,exceptions,4
-zs_slice,hold_slack_ns,0.008022
+zs_slice,hold_slack_ns,0.007622
 zs_slice,period_ns,0.69
-zs_slice,power_mw,39.9826
-zs_slice,setup_slack_ns,0.03397
+zs_slice,power_mw,39.9754
+zs_slice,setup_slack_ns,0.03396
 zs_slice,synth_cells,19838
 zs_slice,timed_endpoints,24518
-zs_slice,wire_length_um,320580
+zs_slice,wire_length_um,320441
 zs_top,bench_max_latency_cycles,10
 zs_top,bench_quads_per_cycle,4
 zs_top,bench_same_position_gap_cycles,1
