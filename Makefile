@@ -150,3 +150,8 @@ FORCE:
 runs-pictures: top-picture
 	convert $(TOP_DIR)/place/zs_top.placement.png -resize 420x -strip -define png:exclude-chunks=date,time runs/top_route.png
 	convert $(TOP_DIR)/place/zs_top.congestion.png -resize 420x -strip -define png:exclude-chunks=date,time runs/top_route_congestion.png
+
+# The routed top's picture, as committed in runs/ and shown in the README
+.PHONY: runs-routed-picture
+runs-routed-picture: top-routed-picture
+	convert $(TOP_DIR)/eco/zs_top.routed.png -resize 420x -strip -define png:exclude-chunks=date,time runs/top_eco.png
