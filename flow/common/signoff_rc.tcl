@@ -49,9 +49,10 @@ proc signoff_rc::worst {side} {
 }
 
 # Rounds of repair on the sign-off extraction, under the constraints that the caller read. Setup
-# is repaired by threshold swaps alone, which keep footprints and wires, and hold by delay cells
-# at the ends that miss; the changed cells are then placed and routed. Returns the last round's
-# setup and hold slack.
+# is repaired in place (sizes, thresholds and buffers, no cell moves), and hold by delay cells at
+# the ends that miss; the changed cells are then placed and routed. Threshold swaps alone left
+# the top's flush_data outputs 2.7 ps short on run 13, where every cell was SLVT already.
+# Returns the last round's setup and hold slack.
 proc signoff_rc::repair {design rounds setup_aim hold_aim sdc rules} {
   for {set round 1} {1} {incr round} {
     read $design.signoff_$round
@@ -65,7 +66,7 @@ proc signoff_rc::repair {design rounds setup_aim hold_aim sdc rules} {
     }
     route::edits_open
     if {$setup < $setup_aim} {
-      repair_timing -setup -sequence vt_swap -setup_margin $setup_aim
+      repair_timing -setup -setup_margin $setup_aim -skip_cell_moves
     }
     if {$hold < $hold_aim} {
       repair_timing -hold -hold_margin $hold_aim -hold_missed_only

@@ -178,12 +178,21 @@ proc eco::early_ends {aim} {
   find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $aim
 }
 
+# The least slack over the path groups that end at the pin: the list holds one path a group, in
+# no order of slack.
 proc eco::end_slack {end_pin side} {
   set ends [find_timing_paths -path_delay $side -to $end_pin -group_path_count 1 -endpoint_path_count 1]
   if {![llength $ends]} {
     error "eco: no $side path to $end_pin"
   }
-  get_property [lindex $ends 0] slack
+  set worst ""
+  foreach end $ends {
+    set slack [get_property $end slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
 }
 
 proc eco::read_swaps {file} {

@@ -96,9 +96,11 @@ route::repair_on_extracted 8 $kit::dir/rcx_patterns.rules $route_layer_min $rout
 # Repair on the sign-off extraction
 # The rounds come before the shift mode's repair, because constraints read on top of another
 # mode's add to them: after it, the shift mode's scan output budgets stay and read -4.8 ns.
-# The aims are the ECO's.
-set route_signoff_rounds 2
-set route_signoff_setup_aim 5
+# The hold aim is the ECO's. Setup aims 3 ps past the ECO's 5 ps, because this session, with
+# both corners loaded, read the worst output path of run 13 2.2 ps better than the ECO's session
+# at SS alone, whose reference register for the port budgets differs.
+set route_signoff_rounds 3
+set route_signoff_setup_aim 8
 set route_signoff_hold_aim 8
 signoff_rc::repair $design $route_signoff_rounds $route_signoff_setup_aim $route_signoff_hold_aim \
   $func_sdc $kit::dir/rcx_patterns.rules
