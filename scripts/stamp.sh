@@ -14,6 +14,11 @@ done
 [ "$#" -gt 0 ] && shift
 
 mkdir -p "$(dirname "$out")"
+# Each call writes a file of its own and renames it into place, so that two make runs in one
+# build folder (make signoff runs two lanes) can stamp the same stage at once.
+new=$(mktemp "$out.XXXXXX")
+trap 'rm -f "$new"' EXIT
+chmod 644 "$new"
 {
   for file in "${files[@]}"; do
     if [ ! -f "$file" ]; then
@@ -25,10 +30,8 @@ mkdir -p "$(dirname "$out")"
   for word in "$@"; do
     echo "word $word"
   done
-} > "$out.new"
+} > "$new"
 
-if cmp -s "$out.new" "$out"; then
-  rm -f "$out.new"
-else
-  mv "$out.new" "$out"
+if ! cmp -s "$new" "$out"; then
+  mv "$new" "$out"
 fi
