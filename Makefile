@@ -99,22 +99,30 @@ slice-check: $(SLICE_PLACE)
 check: slice-check
 
 # The same targets on the routed slice and the routed top
+# The layout and chain list can be set to other files, as the negative cases in tests/cases do.
 .PHONY: slice-check-route top-check-route
+
+SLICE_CHECK_DEF ?= $(SLICE_ROUTE_DEF)
+SLICE_CHECK_CHAINS ?= $(SLICE_DIR)/place/zs_slice.chains
+TOP_CHECK_DEF ?= $(TOP_ECO_DEF)
+TOP_CHECK_CHAINS ?= $(TOP_DIR)/cts/zs_top.chains
 
 slice-check-route: $(SLICE_ROUTE)
 	KIT_DIR=$(KIT_DIR) CHECK_SETTINGS=flow/slice/settings.tcl CHECK_STAGE=route \
-	  CHECK_DEF=$(SLICE_ROUTE_DEF) CHECK_CHAINS=$(SLICE_DIR)/place/zs_slice.chains \
+	  CHECK_DEF=$(SLICE_CHECK_DEF) CHECK_CHAINS=$(SLICE_CHECK_CHAINS) \
 	  $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
 
 top-check-route: $(TOP_ECO)
-	KIT_DIR=$(KIT_DIR) CHECK_STAGE=route CHECK_DEF=$(TOP_ECO_DEF) CHECK_SETTINGS=flow/top/settings.tcl \
-	  CHECK_SLICE_LEF=$(TOP_SLICE_LEF) CHECK_CHAINS=$(TOP_DIR)/cts/zs_top.chains \
+	KIT_DIR=$(KIT_DIR) CHECK_STAGE=route CHECK_DEF=$(TOP_CHECK_DEF) CHECK_SETTINGS=flow/top/settings.tcl \
+	  CHECK_SLICE_LEF=$(TOP_SLICE_LEF) CHECK_CHAINS=$(TOP_CHECK_CHAINS) \
 	  $(OPENROAD) -exit -no_splash scripts/check_top_floorplan.tcl
 
 # The top's sign-off configuration holds the bump feed points that its floorplan writes.
 .PHONY: top-bumps-check
+TOP_BUMPS_CONFIG ?= signoff/zs_top.toml
+
 top-bumps-check: $(TOP_FLOORPLAN)
-	python3 scripts/check_bumps.py signoff/zs_top.toml $(TOP_DIR)/floorplan/zs_top.bumps.toml
+	python3 scripts/check_bumps.py $(TOP_BUMPS_CONFIG) $(TOP_DIR)/floorplan/zs_top.bumps.toml
 
 # Congestion picture of the placed slice, from the open router's own global route
 $(SLICE_DIR)/stamps/picture: FORCE $(SLICE_PLACE)
