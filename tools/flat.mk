@@ -4,6 +4,10 @@ FLAT_DIR := $(BUILD)/flat
 FLAT_THREADS ?= 4
 FLAT_TIME_LIMIT ?= 1800
 FLAT_MODES ?= func shift
+# Constraints of each mode, as zs_top.MODE.sdc, and the folder of each corner's reports; the
+# negative cases in tests/cases point them elsewhere.
+FLAT_SDC_DIR ?= constraints
+FLAT_RESULTS ?= $(FLAT_DIR)
 FLAT_TOP_NETLIST ?= $(TOP_DIR)/eco/zs_top.eco.v
 FLAT_SLICE_NETLIST ?= $(SLICE_DIR)/views/zs_slice.v
 # SPEF of one corner: $(call flat_top_spef,CORNER). The kit has one set of extraction rules, so
@@ -32,15 +36,15 @@ flat-timing: flat-timing-ss flat-timing-ff
 # The top's rules are read after this file, so its routed database is named by path.
 flat-timing-ss flat-timing-ff: flat-timing-%: $(BUILD)/top/eco/zs_top.eco.odb \
   $(SLICE_DIR)/views/zs_slice.lef $(SLICE_DIR)/views/zs_slice_%.lib $(FLAT_SLICE_EXTRACTED)
-	@mkdir -p $(FLAT_DIR)/$*
+	@mkdir -p $(FLAT_RESULTS)/$*
 	@status=0; \
 	for mode in $(FLAT_MODES); do \
-	  log=$(FLAT_DIR)/$*/$$mode.log; \
+	  log=$(FLAT_RESULTS)/$*/$$mode.log; \
 	  echo "flat timing: $$mode mode at $*, log in $$log"; \
-	  KIT_DIR=$(KIT_DIR) FLAT_CORNER=$* FLAT_MODE=$$mode FLAT_SDC=constraints/zs_top.$$mode.sdc \
+	  KIT_DIR=$(KIT_DIR) FLAT_CORNER=$* FLAT_MODE=$$mode FLAT_SDC=$(FLAT_SDC_DIR)/zs_top.$$mode.sdc \
 	    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(call flat_top_spef,$*) \
 	    FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_SLICE_SPEF=$(call flat_slice_spef,$*) \
-	    FLAT_OUT=$(FLAT_DIR)/$* \
+	    FLAT_OUT=$(FLAT_RESULTS)/$* \
 	    timeout $(FLAT_TIME_LIMIT) $(LAYPNR) -exit -no_splash -threads $(FLAT_THREADS) scripts/flat_timing.tcl \
 	    > $$log 2>&1; \
 	  result=$$?; \
