@@ -554,6 +554,59 @@ if {$missing} {
   pass "scan: every scan flop in one chain"
 }
 
+# Chains through the slices: every other scan input enters u_slice0, each slice's scan output
+# feeds the next slice's scan input, and u_slice7's leaves at the scan output, not inverting
+set slice_order [lmap entry $slices {lindex $entry 0}]
+set through {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^(.*)\[(\d+)\]$} [plain [$bterm getName]] -> base index] && $base eq $scan_in_port
+      && ![dict exists [dict get $target chains] $index]} {
+    lappend through $index
+  }
+}
+if {![llength $through]} {
+  fail "scan: no chain through the slices"
+}
+foreach index [lsort -integer $through] {
+  set out_bterm [$block findBTerm "$scan_out_port\[$index\]"]
+  if {$out_bterm eq "NULL" || [$out_bterm getNet] eq "NULL"} {
+    fail "scan: chain $index through the slices has no connected $scan_out_port\[$index\]"
+    continue
+  }
+  set visited {}
+  set broken {}
+  lassign [source_through_repeaters [$out_bterm getNet]] kind source inverted
+  while {$kind eq "pin" && [regexp {^(u_slice\d+)/(.*)$} $source -> slice pin] && $pin eq "$scan_out_port\[$index\]"} {
+    if {$slice in $visited} {
+      lappend broken "$slice is passed twice"
+      break
+    }
+    set visited [linsert $visited 0 $slice]
+    set net [[[$block findInst $slice] findITerm "$scan_in_port\[$index\]"] getNet]
+    if {$net eq "NULL"} {
+      set kind none
+      set source "$slice/$scan_in_port\[$index\] unconnected"
+      break
+    }
+    lassign [source_through_repeaters $net] kind source inversions
+    incr inverted $inversions
+  }
+  if {[list $kind $source] ne [list port "$scan_in_port\[$index\]"]} {
+    lappend broken "starts at $kind $source, not at $scan_in_port\[$index\]"
+  }
+  if {$visited ne $slice_order} {
+    lappend broken "passes {$visited}, not {$slice_order}"
+  }
+  if {$inverted % 2} {
+    lappend broken "inverts its data between the slices"
+  }
+  if {[llength $broken]} {
+    fail "scan: chain $index through the slices: [llength $broken] faults, such as [lrange $broken 0 2]"
+  } else {
+    pass "scan: chain $index from $scan_in_port\[$index\] through [llength $visited] slices in order to $scan_out_port\[$index\], not inverting"
+  }
+}
+
 if {$failures} {
   puts "check_top_floorplan: FAIL, $failures failures"
   exit 1
