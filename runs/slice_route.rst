@@ -174,3 +174,58 @@ signed off again with the scripts and RTL of commit 4e6fdd0 (a whole
 A first run of this rebuild lost its DRC step to a stray stop signal sent
 from this workspace; the run above is the complete one.
 
+
+Route stage on the sign-off extraction (2b5c631)
+------------------------------------------------
+
+The route stage repaired on the router's own extraction, which reads the
+slice's short nets heavier than OpenROAD's extraction that sign-off runs
+(10.6 fF against 8.9 fF on ``net4966``, ``runs/correlation.rst``). The
+stage read setup 10 ps below sign-off (+24.0 against +34.0 ps), and the
+slice's timing views carried that extraction, so the top read the paths
+into the slices pessimistically.
+
+The stage now writes its layout after detailed routing, extracts it in
+OpenROAD with the kit's via resistance (``flow/common/signoff_rc.tcl``),
+reads the SPEF back and repairs on it until setup has 5 ps and hold 6 ps.
+The last SPEF of the stage is that extraction, and the Liberty view of each
+corner is written from it. On the slice the first round read::
+
+  signoff_rc: round 1: setup 31.39 ps, hold 6.62 ps on the sign-off extraction
+
+so no edit was made. The shift-mode hold repair that follows now starts
+from these parasitics, which changed a few of its delay cells; the stage
+ends at +31.4 ps setup, +8.0 ps hold and +7.3 ps shift hold. A first
+version ran the rounds after the shift repair, where the constraints of
+both modes stood in the session; it read +31.4 and +8.0 ps on the slice but
+-4.8 ns at the top, so the rounds were moved ahead of it.
+
+The whole sign-off of the rebuilt slice, ``signoff run signoff/zs_slice.toml
+--record`` at 2b5c631, ended in ``SIGNOFF PASS zs_slice: 28 passed`` after
+23 minutes, with the outline goal (12,352 against 12,400 um2) among the
+passes. The routed DEF is the same at every later commit of this record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 4e6fdd0
+     - 2b5c631
+   * - Setup at SS, sign-off
+     - +34.0 ps
+     - +33.96 ps
+   * - Hold at FF, sign-off
+     - +8.0 ps
+     - +7.62 ps
+   * - Setup at SS, route stage
+     - +24.0 ps (own extraction)
+     - +31.4 ps (sign-off extraction)
+   * - Power
+     - 39.98 mW
+     - 39.98 mW
+   * - Cell area
+     - 3,935 um2
+     - 3,932 um2
+   * - SLVT share (routed check)
+     - 6.6%
+     - 6.6%
