@@ -175,6 +175,81 @@ the mean clock arrival of every register, the slices' included, as the
 open items in ``README.rst`` note. The same moves the top's functional input
 ends by +15.81 ps in flat timing, which is not judged.
 
+Run 14, with the route stages on the sign-off extraction
+-------------------------------------------------------
+
+``make correlation REPORT_ONLY=1`` was run again once the route stages
+repaired on OpenROAD's extraction and the slice's views were written from
+it: the slice of 2b5c631 (its sign-off reports of that commit, the routed
+DEF unchanged since) and run 14 of the top, laid out at 8a971de, with the
+reports of its sign-off run at 5983b10. It took 2 min 33 s. Misses fell
+from 77 to 20 of 240 ends.
+
+.. list-table:: Largest differences in ps on run 14, and ends outside the criterion
+   :header-rows: 1
+
+   * - Ends
+     - Flow minus sign-off
+     - Outside 2 ps
+     - Flat minus flow, through a slice pin
+     - Outside 3 ps
+   * - slice setup, func (20)
+     - -5.45 to -0.06
+     - 6
+     - not judged
+     -
+   * - slice hold, func (20)
+     - +0.00 to +0.05
+     - 0
+     - not judged
+     -
+   * - slice setup, shift (20)
+     - -1.00 to -0.61
+     - 0
+     - not judged
+     -
+   * - slice hold, shift (20)
+     - -0.32 to +0.03
+     - 0
+     - not judged
+     -
+   * - top setup, func (40)
+     - -4.83 to +0.23
+     - 2
+     - -0.09 to +2.97
+     - 0
+   * - top hold, func (40)
+     - -0.07 to +0.11
+     - 0
+     - +0.03 to +0.51
+     - 0
+   * - top setup, shift (40)
+     - -48.09 to +0.15
+     - 4 (``scan_out[0..3]``)
+     - -10.45 to +10.36
+     - 8
+   * - top hold, shift (40)
+     - -0.07 to +0.11
+     - 0
+     - +0.03 to +0.51
+     - 0
+
+The slice's flow now reads the sign-off extraction, and its views agree
+with flat timing on every functional end through a slice pin (within
+2.97 ps). What is left at the slice are six setup ends, all on the
+pessimistic side. The worst, ``g_column[0].u_lane.result_sample[31]`` at
+-5.45 ps, is the end whose gap was traced above to the
+``OA332x1_ASAP7_75t_R`` arc that the layout tool's timer reads slower than
+OpenROAD; the other five (-3.07 to -3.25 ps) were not traced. At the top two functional ends, ``u_issue.older[9]`` and
+``u_issue.older[11]``, read 4.83 and 3.00 ps less in the flow than in
+sign-off, also on the pessimistic side; their cause was not traced. In
+shift mode the scan output budgets still differ by 48 ps in their required
+time, as on run 12, and the scan paths through the slices read about 10 ps
+apart between flat timing and the views in both directions, where the
+shift budgets of the flat design count from another register. These are
+listed as open. The table is ``build/correlation/correlation.rst`` of that
+run; it was not copied here.
+
 Negative cases
 --------------
 
