@@ -219,8 +219,36 @@ or flat.
      - as run 9
      - 0
      - 430.76 x 559.98 um die, 47.5%
+   * - ``slice_route`` on the sign-off extraction, run of record
+     - 2b5c631
+     - GDS, views, SIGNOFF PASS
+     - +33.96
+     - 0
+     - +7.62 ps at FF
+     - as before
+     - 0
+     - 12,055 um2 core, 67.6%
+   * - ``top_eco`` run 13, rounds read from one path group
+     - 2b5c631
+     - GDS, views; flow only
+     - flow -21.5
+     - -33.9
+     - flow +9.2 ps
+     - as run 14
+     - 0 (router)
+     - 430.76 x 559.98 um die
+   * - ``top_eco`` run 14, route stage on the sign-off extraction
+     - 8a971de
+     - GDS, views, SIGNOFF PASS; flat timing fails
+     - +6.96, flat -5.03
+     - 0
+     - +9.19 ps at FF, flat -0.69 ps
+     - 480 gcell edges over reserve, none over capacity
+     - 0
+     - 430.76 x 559.98 um die, 47.7%
 
 Records: ``slice_place.rst``, ``slice_route.rst``, ``top_place.rst``,
-``top_route.rst``, ``top_eco.rst``, ``function.rst``. ``signoff.csv`` holds
-the figures of each level's last whole sign-off run, as the sign-off command
-records them.
+``top_route.rst``, ``top_eco.rst``, ``function.rst``, ``correlation.rst``,
+``equivalence.rst``, ``own_checks.rst``, ``handoff.rst``,
+``make_signoff.rst``. ``signoff.csv`` holds the figures of each level's
+last whole sign-off run, as the sign-off command records them.

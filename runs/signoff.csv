@@ -19,16 +19,16 @@ zs_top,bench_max_latency_cycles,10
 zs_top,bench_quads_per_cycle,4
 zs_top,bench_same_position_gap_cycles,1
 zs_top,bench_tile_swap_stall_cycles,0
-zs_top,cell_area_um2,14677.9
+zs_top,cell_area_um2,15165.9
 zs_top,core_area_um2,239081
 zs_top,die_area_um2,241216
 zs_top,excepted_endpoints,3092
 zs_top,exceptions,22
-zs_top,hold_slack_ns,0.009857
+zs_top,hold_slack_ns,0.009185
 zs_top,max_delays_ns,2.07
 zs_top,period_ns,0.69
-zs_top,power_mw,376.138
-zs_top,setup_slack_ns,0.004994
-zs_top,synth_cells,52873
+zs_top,power_mw,378.503
+zs_top,setup_slack_ns,0.006962
+zs_top,synth_cells,52910
 zs_top,timed_endpoints,96214
-zs_top,wire_length_um,2.05385e+06
+zs_top,wire_length_um,2.05134e+06
