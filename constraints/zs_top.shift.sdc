@@ -30,8 +30,17 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
-set clk_outside [at_mean_arrival clk]
-set reg_outside [at_mean_arrival reg_clk]
+# Port budgets count from the register nearest the mean clock arrival of the top's registers; the
+# slices are blocks here, outside that mean. Flat timing links the slices' registers into the
+# design and sets flat_port_reference, whose procedure of that name leaves them out again, so
+# that the flat design is timed against the same budgets.
+if {[info exists ::flat_port_reference]} {
+  set clk_outside [flat_port_reference clk]
+  set reg_outside [flat_port_reference reg_clk]
+} else {
+  set clk_outside [at_mean_arrival clk]
+  set reg_outside [at_mean_arrival reg_clk]
+}
 
 # Ports of the clk domain, half of the shift period
 set clk_inputs [get_ports {qin*_valid qin*_depth* qin*_cover* qin*_pos* qin*_draw* qin*_mark load_valid load_data* flush_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]

@@ -119,6 +119,8 @@ switch -- $view {
     foreach slice $slices {
       read_spef -path $slice $slice_spef
     }
+    # Port budgets from the top's own registers, as flat timing counts them
+    source scripts/flat_reference.tcl
     read_sdc $sdc
     set_propagated_clock [all_clocks]
     if {$mode eq "func"} {

@@ -107,10 +107,12 @@ if {[catch {
 }
 
 # Constraints
-# The tree is built, so the port budgets count from the registers' mean clock arrival. Note
-# that in the flat design that mean takes in the slices' registers as well as the top's.
+# The tree is built, so the port budgets count from the registers' mean clock arrival. As in the
+# top's sign-off, where the slices are blocks, that mean takes in the top's own registers only
+# (scripts/flat_reference.tcl, which the constraints call in a flat session).
 set ::clock_tree_built 1
 if {[catch {
+  source scripts/flat_reference.tcl
   read_sdc $::env(FLAT_SDC)
   set_propagated_clock [all_clocks]
   # The functional constraints take the scan links between slices out of timing by a false path
