@@ -8,6 +8,12 @@ cd "$(dirname "$0")/.."
 dry=${SIGNOFF_DRY:-}
 flags=()
 [ -n "${RECORD:-}" ] && flags+=(--record)
+# The sign-off command compares a release run's figures with the record, so it refuses both in
+# one run (SIGNOFF ERROR); stop before anything is built.
+if [ -n "${RECORD:-}" ] && [ -n "${RELEASE:-}" ]; then
+  echo "FAIL: RECORD and RELEASE together; the sign-off command records in a run of its own" >&2
+  exit 2
+fi
 [ -n "${RELEASE:-}" ] && flags+=(--release)
 make_command=(make FLOW_THREADS="$FLOW_THREADS" ROUTE_THREADS="$ROUTE_THREADS")
 
