@@ -250,6 +250,73 @@ shift budgets of the flat design count from another register. These are
 listed as open. The table is ``build/correlation/correlation.rst`` of that
 run; it was not copied here.
 
+Run 14 with the flat budgets on the top's own registers
+-------------------------------------------------------
+
+``make correlation REPORT_ONLY=1`` again on the same layouts and sign-off
+reports as above, with the scripts of commit 75a54b6, whose flat sessions
+count the port budgets from the top's own registers as the top's sign-off
+does (``scripts/flat_reference.tcl``, see the top's ECO record). It ended
+in ``CORRELATION REPORTED (12 misses, not judged)``; the other 228 ends meet
+their criterion.
+
+.. list-table:: Largest differences in ps on run 14, flat budgets from the top's registers
+   :header-rows: 1
+
+   * - Ends
+     - Flow minus sign-off
+     - Outside 2 ps
+     - Flat minus flow, through a slice pin
+     - Outside 3 ps
+   * - slice setup, func (20)
+     - -5.45 to -0.06
+     - 6
+     - not judged
+     -
+   * - slice hold, func (20)
+     - +0.00 to +0.05
+     - 0
+     - not judged
+     -
+   * - slice setup, shift (20)
+     - -1.00 to -0.61
+     - 0
+     - not judged
+     -
+   * - slice hold, shift (20)
+     - -0.32 to +0.03
+     - 0
+     - not judged
+     -
+   * - top setup, func (40)
+     - -4.83 to +0.23
+     - 2
+     - -0.09 to +2.97
+     - 0
+   * - top hold, func (40)
+     - -0.07 to +0.11
+     - 0
+     - +0.03 to +0.51
+     - 0
+   * - top setup, shift (40)
+     - -48.09 to +0.15
+     - 4 (``scan_out[0..3]``)
+     - -0.22 to +2.91
+     - 0
+   * - top hold, shift (40)
+     - -0.07 to +0.11
+     - 0
+     - +0.03 to +0.51
+     - 0
+
+The eight shift ends through a slice pin that read about 10 ps apart are
+now within 2.91 ps: their gap was the flat design's other budget
+reference, not the slice's views. Views and flat timing now agree within
+3 ps on every end through a slice pin in both modes. The twelve misses left
+are all between the flow and sign-off, and all pessimistic in the flow:
+the six slice setup ends and the two top functional ends above, and the
+required time of ``scan_out[0..3]`` in shift mode (48 ps). They stay open.
+
 Negative cases
 --------------
 

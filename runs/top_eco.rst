@@ -498,7 +498,63 @@ Their path starts at ``u_flush.sel``, clocked late at 617.4 ps, and runs
 through SLVT buffers only. At FF, ``u_issue.older[5]`` misses hold by
 0.69 ps flat; a delay buffer there would break setup (-21.6 ps), and no
 slower twin on its path keeps 5 ps of setup. Run 12 happened to meet both
-by 14.4 and 1.3 ps. The misses stand in ``signoff/pending``.
+by 14.4 and 1.3 ps. The misses stood in ``signoff/pending`` until the
+next section.
+
+Flat timing on the top's own budget reference
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top is signed off with each slice as a block with a timing view, so
+the mean clock arrival that its port budgets count from takes in the top's
+own 20,880 registers only. Flat timing checks the same constraints on the
+flat design, so since commit 75a54b6 its sessions count the budgets from
+the same mean: the constraints call ``flat_port_reference``
+(``scripts/flat_reference.tcl``) where a flat session defines it, and
+``at_mean_arrival`` everywhere else. The procedure ranks the registers as
+``at_mean_arrival`` does and leaves out every register inside a slice
+instance. The correlation's flat sessions read the budgets the same way.
+
+On run 14's layout (the build of 8a971de), the flat mean of the top's own
+registers is 594.29 ps at SS and 396.74 ps at FF, midway between early and
+late arrival. The top's own session on the same layout (``make
+handoff-views``) counts from ``u_load.beat_data[219]`` at SS (558.42 and
+630.10 ps, mean 594.26) and ``g_feed[7].u_feed.quad_depth[97]`` at FF
+(373.15 and 420.34 ps, mean 396.74), so the two readings of the budgets
+agree within 0.03 ps. ``scripts/flat_timing.tcl`` with the four sessions
+run by hand (three threads each, about two minutes):
+
+.. list-table:: Flat timing of run 14, budgets from the top's own registers (ps)
+   :header-rows: 1
+
+   * - Corner, mode
+     - Setup, ``clk``
+     - Hold, ``clk``
+     - Hold, ``reg_clk``
+     - Verdict
+   * - SS, func
+     - +5.35
+     - +22.54
+     - +28.15
+     - ``FLAT TIMING ss PASS (func mode)``
+   * - SS, shift
+     - +4,131.08
+     - +22.54
+     - +28.15
+     - ``FLAT TIMING ss PASS (shift mode)``
+   * - FF, func
+     - +125.07
+     - +8.03
+     - +11.06
+     - ``FLAT TIMING ff PASS (func mode)``
+   * - FF, shift
+     - +4,547.52
+     - +8.03
+     - +11.06
+     - ``FLAT TIMING ff PASS (shift mode)``
+
+The flat setup slack at SS (+5.35 ps) is 1.6 ps under the sign-off run's
++6.96 ps through the slices' views, and flat hold at FF (+8.03 ps) 1.2 ps
+under its +9.19 ps. The ``flat-timing`` row left ``signoff/pending``.
 
 Run 14's sign-off
 ~~~~~~~~~~~~~~~~~
