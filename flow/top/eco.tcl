@@ -31,11 +31,12 @@
 #          database, DEF and netlist are written again, and the wires are extracted anew.
 #   check_func, check_shift  at SS, one mode each: setup reports of the written database.
 #
-# The flat steps are there because the port budgets count from the registers' mean clock
-# arrival, and in the flat design that mean takes in every slice's registers, which the tree
-# clocks 70 to 80 ps before the top's at FF. The input budgets then start 17.8 ps earlier at FF
-# (372.6 ps against 390.4 ps on run 12), more than the hold aim, and a few ends that meet the
-# aim at the top miss flat.
+# The flat steps catch what the slices' timing views hide from the top's own sessions: hold
+# inside and across a slice reads a few ps worse flat than through the views. Flat, the port
+# budgets count from the top's own registers as in the top's sessions (scripts/flat_reference.tcl);
+# up to run 14 they counted from the mean arrival of every register, the slices' included,
+# whose tree clocks them 70 to 80 ps before the top's at FF, and most of the ends that these
+# steps mended came from that.
 # Each mode has a session of its own, because constraints read on top of another mode's add to
 # them rather than take their place.
 
@@ -351,6 +352,8 @@ switch -- $step {
       read_spef -path $slice $::env(FLOW_FLAT_SLICE_SPEF)
     }
     set ::clock_tree_built 1
+    # As in flat timing: the port budgets count from the top's own registers.
+    source scripts/flat_reference.tcl
     read_sdc $func_sdc
     set_propagated_clock [all_clocks]
     # As in flat timing: the scan links between slices are out of functional timing.

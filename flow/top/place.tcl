@@ -66,6 +66,53 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   incr port_buffers
 }
 puts "place: $port_buffers port buffers held"
+
+# Port buffers at their pins
+# The chip times the top through its Liberty model, which gives each port one lumped pin
+# capacitance. The placer had pulled the port buffers toward their logic, up to 149 um from the
+# pin, and repairs had put hold and repair buffers on the port nets, so that the model's input
+# pins read up to 17.8 fF, whose lumped load the chip's driver sees more slowly than the routed
+# net: port slacks read up to 13.6 ps apart from the layout's. Each port buffer is moved to its
+# pin, legalized there and then fixed, and its port net is held, so that repairs buffer behind
+# it and the port net stays a short stub. The held net also keeps repairs from removing the
+# buffer, so the buffer itself is freed again and may be sized: at the pin it drives the whole
+# route to its logic (flush_ready's reaches 525 flops).
+set core [$block getCoreArea]
+set moved {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} continue
+  set inst [[lindex $iterms 0] getInst]
+  if {![regexp {^BUFx} [[$inst getMaster] getName]] || ![$inst isDoNotTouch]} continue
+  set pin [$bterm getBBox]
+  set box [$inst getBBox]
+  set width [expr {[$box xMax] - [$box xMin]}]
+  set height [expr {[$box yMax] - [$box yMin]}]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax] - $width) / 2, [$core xMin]), [$core xMax] - $width)}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax] - $height) / 2, [$core yMin]), [$core yMax] - $height)}]
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  $net setDoNotTouch 1
+  lappend moved $inst
+}
+detailed_placement
+set farthest 0
+foreach inst $moved {
+  $inst setPlacementStatus FIRM
+  $inst setDoNotTouch 0
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || ![$net isDoNotTouch] || [llength [$net getITerms]] != 1} continue
+  set pin [$bterm getBBox]
+  set box [[[lindex [$net getITerms] 0] getInst] getBBox]
+  set gap [expr {abs(([$box xMin] + [$box xMax] - [$pin xMin] - [$pin xMax]) / 2.0)
+    + abs(([$box yMin] + [$box yMax] - [$pin yMin] - [$pin yMax]) / 2.0)}]
+  set farthest [expr {max($farthest, $gap / [$block getDbUnitsPerMicron])}]
+}
+puts [format "place: %d port buffers fixed at their pins, the farthest %.2f um from its pin" [llength $moved] $farthest]
 repair_design -case_ports
 
 # Legal placement
