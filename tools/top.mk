@@ -93,7 +93,7 @@ TOP_ECO_VIEWS := $(TOP_LAYOUT_VIEWS) FLOW_SPEF=$(TOP_ECO_SPEF) FLOW_ECO_STEPS=$(
 TOP_ECO_FLAT := FLOW_FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLOW_FLAT_SLICE_SPEF=$(FLAT_SLICE_EXTRACTED)
 
 $(TOP_DIR)/stamps/eco: FORCE $(TOP_ROUTE) $(FLAT_SLICE_EXTRACTED)
-	@scripts/stamp.sh $@ $(TOP_ROUTE) $(TOP_ROUTE_DEF) flow/top/eco.tcl $(FLOW_ECO_STEPS) flow/common/extract.tcl $(TOP_FUNC_SDC) \
+	@scripts/stamp.sh $@ $(TOP_ROUTE) $(TOP_ROUTE_DEF) flow/top/eco.tcl scripts/flat_reference.tcl $(FLOW_ECO_STEPS) flow/common/extract.tcl $(TOP_FUNC_SDC) \
 	  constraints/zs_top.shift.sdc /opt/signoff/sdc.tcl $(TOP_SCRIPTS) $(TOP_SLICE_VIEWS) $(KIT_MANIFEST) \
 	  $(FLAT_SLICE_NETLIST) $(FLAT_SLICE_EXTRACTED) -- $(LAYPNR_VERSION) $(OPENROAD_VERSION) $(FLOW_THREADS) $(ROUTE_THREADS)
 
