@@ -179,6 +179,152 @@ Each case derives a bad view from the built one by its recipe under
 Because the built model already fails the timing check, the timing case
 also requires that its line is absent from the built model's comparison.
 
+Run 14, and port buffers at the pins (runs 16 and 17)
+-----------------------------------------------------
+
+``make handoff-views`` and ``make -k handoff-check`` on run 14's build (laid
+out at 8a971de, sign-off run of 5983b10), with the scripts of commit
+75a54b6. Both abstracts pass their read-back and both bad-view cases fail as
+they should. The timing read-back fails at both corners, as on run 12::
+
+  input setup: 2218 ports, 236 beyond 3 ps, worst -9.45 ps
+  input hold: 2218 ports, 217 beyond 3 ps, worst +9.28 ps
+  output setup: 671 ports, 4 beyond 3 ps, worst -3.09 ps
+  output hold: 671 ports, 84 beyond 3 ps, worst -5.99 ps
+  PORT TIMING FAIL (541 ports or facts beyond 3 ps or unmatched)
+  PORT TIMING FAIL (450 ports or facts beyond 3 ps or unmatched)
+
+The first line is SS, the last FF. The input hold figure +9.28 ps is on the
+optimistic side: the model read ``qin2_cover[12]`` 9.28 ps looser in hold
+than the layout.
+
+The cause is the layout, not the model's writer. A session on run 14's
+database measured, for each port, how far its net's farthest cell stands
+from the pin. Of the 2,224 inputs, 1,261 reach a cell over 20 um away and
+912 one over 50 um away, up to 149 um (``qin0_depth[296]``). The placer had
+pulled the port buffers toward their logic, and the repairs had put hold
+and repair buffers on the port nets, in front of the port buffers. The
+outputs were alike: 335 of 677 over 20 um. The model gives each such port
+its whole net as one lumped capacitance, which the chip's driver sees
+differently from the routed net.
+
+Two changes to the top's layout follow, each laid out as a run of its own
+on a copy of the build (the slice unchanged, four and eight threads):
+
+* Run 16 (commit 4e57c9f): after ``buffer_ports``, each port buffer is
+  moved to its pin, legalised there and fixed, and its port net is held
+  (``flow/top/place.tcl``), so that repairs buffer behind it. The buffer
+  itself is freed again so that it may be sized. The ECO's flat steps
+  count the budgets from the top's own registers, as flat timing does.
+* Run 17 (commit dcd450c): also a root buffer at the pin of each clock
+  port whose first cell stands over 5 um away (``flow/top/cts.tcl``).
+  Only ``reg_clk``'s did, at 105.44 um; ``clk``'s stood 1.19 um away.
+
+.. list-table:: The three layouts (ps, at SS unless named; flow figures of the layout tool and the ECO)
+   :header-rows: 1
+
+   * - Figure
+     - Run 14
+     - Run 16
+     - Run 17
+   * - Port buffers fixed at their pins
+     - none
+     - 2,893, the farthest 2.12 um from its pin
+     - 2,893, and ``reg_clk``'s root buffer
+   * - Placement, west strip overflow (tracks)
+     - 340
+     - 165
+     - 165
+   * - Route rounds on the sign-off extraction, setup first and last
+     - -6.12, +4.84
+     - -13.24, +4.89
+     - -1.81, +3.81
+   * - ECO setup swaps; flat hold ends, swaps and delay buffers
+     - 0; 48, 68, 2
+     - 1; 0, 0, 0
+     - 2; 0, 0, 0
+   * - ECO check, setup (func, shift)
+     - +5.3, +147.6
+     - +8.0, not read
+     - +5.4, +109.0
+   * - Flat timing, setup at SS and hold at FF (``make flat-timing``)
+     - +5.35, +8.03
+     - +7.97, +8.01
+     - +5.37, +8.03
+   * - Buffers (cells, um2); cells named as hold delay cells
+     - 41,204, 3,849.5; 19,743
+     - 38,851, 3,467.2; not counted
+     - 40,627, 3,756.3; 19,180
+   * - SLVT share, routed check
+     - 19.0%
+     - 12.5%
+     - 16.9%
+
+Runs 16 and 17 pass the routed floorplan check, the bump feed check and
+scan shift through all six chains; run 17 also passes the equivalence of
+its ECO netlist (18.4 s), the placed floorplan check and the early
+sign-off run of its placed DEF (``SIGNOFF PARTIAL``, 5 passed). Neither
+has had a whole sign-off run.
+
+Their models were read back with ``scripts/timing_model.tcl`` as above. No
+sign-off run exists for them, so both inputs and outputs are compared here
+with the OpenROAD session on the same layout (``scripts/port_timing.tcl``),
+which on run 14 agreed with the sign-off run at all 1,348 output slacks.
+The comparison was made by a short script outside the repository, so it is
+a development reading, not the check.
+
+.. list-table:: Model minus layout session, ports beyond 3 ps and the worst (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Run 14, SS
+     - Run 17, SS
+     - Run 14, FF
+     - Run 17, FF
+   * - 2,218 inputs, setup
+     - 236, -9.45
+     - 3, -5.67 (``qin1_valid``)
+     - 208, -6.29
+     - 4, -5.91 (``qin1_valid``)
+   * - 2,218 inputs, hold
+     - 217, +9.28
+     - 6, -12.99 (``qin3_mark``)
+     - 210, +5.70
+     - 4, -4.39 (``qin2_mark``)
+   * - 671 outputs, setup
+     - 4, -3.09
+     - 0, -0.98
+     - 32, -3.44
+     - 0, -0.87
+   * - 671 outputs, hold
+     - 84, -5.99
+     - 306, -5.72 (``flush_data[348]``)
+     - 0, -2.68
+     - 0, -2.60
+
+On run 17 the model is never more than 0.33 ps optimistic on any port, in
+setup or hold, at either corner. Run 16 had the inputs alike and its
+``reg_rdata`` outputs 2.97 to 3.24 ps tight in setup at FF, which the
+``reg_clk`` root buffer of run 17 took to within 0.87 ps. What is left is
+pessimistic and falls in two groups:
+
+* ``qin0_valid`` to ``qin3_valid`` and ``qin0_mark`` to ``qin3_mark`` (up
+  to 13 ps in hold at SS). On ``qin3_mark`` the layout's worst hold path
+  starts on a falling edge, and the model's hold arc for that edge is 19 ps
+  above the layout's (run 16). The cause inside the model writer was not
+  found.
+* ``flush_data`` outputs in hold at SS (306 of 512 beyond 3 ps). On
+  ``flush_data[367]`` of run 16 the model's early clock-to-output is 762.0 ps against
+  the layout's 767.4 ps, a path from ``u_flush.sel`` through three buffers,
+  an AO22, a hold buffer and the output buffer. The model is written by the
+  layout tool, whose timer read single arcs apart from OpenROAD's before
+  (``correlation.rst``). A model written by OpenROAD's ``write_timing_model``
+  from the same DEF and SPEF was tried and read 18 to 76 ps apart on every
+  output in hold, so the layout tool's writer stays.
+
+The timing read-back therefore still fails its 3 ps criterion on run 17, on
+about 315 ports at SS and 8 at FF, all on the pessimistic side.
+
 Not checked
 -----------
 
