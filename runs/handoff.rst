@@ -266,12 +266,17 @@ its ECO netlist (18.4 s), the placed floorplan check and the early
 sign-off run of its placed DEF (``SIGNOFF PARTIAL``, 5 passed). Neither
 has had a whole sign-off run.
 
-Their models were read back with ``scripts/timing_model.tcl`` as above. No
-sign-off run exists for them, so both inputs and outputs are compared here
-with the OpenROAD session on the same layout (``scripts/port_timing.tcl``),
-which on run 14 agreed with the sign-off run at all 1,348 output slacks.
-The comparison was made by a short script outside the repository, so it is
-a development reading, not the check.
+Their models were read back with ``scripts/timing_model.tcl`` as above.
+Run 16 was compared with the OpenROAD session on its layout
+(``scripts/port_timing.tcl``) alone, by a short script outside the
+repository, since it has no sign-off run: a development reading. Run 17
+has a sign-off run of the slack checks alone (``signoff run
+signoff/zs_top.toml --only slack``, 1,648 s: 39 of 39 items passed, setup
++5.39 ps at SS and hold +8.51 ps at FF, ``SIGNOFF PARTIAL``), and ``make -k
+handoff-check-timing`` read against it gives the run 17 columns below::
+
+  PORT TIMING FAIL (315 ports or facts beyond 3 ps or unmatched)
+  PORT TIMING FAIL (8 ports or facts beyond 3 ps or unmatched)
 
 .. list-table:: Model minus layout session, ports beyond 3 ps and the worst (ps)
    :header-rows: 1

@@ -246,6 +246,25 @@ or flat.
      - 480 gcell edges over reserve, none over capacity
      - 0
      - 430.76 x 559.98 um die, 47.7%
+   * - ``top_eco`` run 16, port buffers fixed at their pins
+     - 4e57c9f
+     - GDS, views; flow, flat and own checks only
+     - flow +8.0 (ECO check), flat +7.97
+     - 0
+     - flat +8.01 ps at FF
+     - 165 tracks in the west strip at placement (run 14: 340)
+     - 0 (router)
+     - 430.76 x 559.98 um die
+   * - ``top_eco`` run 17, also ``reg_clk``'s root buffer at its pin
+     - dcd450c
+     - GDS, views; sign-off slack checks alone (``--only slack``, 39 passed),
+       flat, own checks, equivalence and early sign-off
+     - +5.39, flat +5.37
+     - 0
+     - +8.51 ps at FF, flat +8.03 ps
+     - as run 16
+     - 0 (router)
+     - 430.76 x 559.98 um die
 
 Records: ``slice_place.rst``, ``slice_route.rst``, ``top_place.rst``,
 ``top_route.rst``, ``top_eco.rst``, ``function.rst``, ``correlation.rst``,
