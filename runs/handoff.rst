@@ -278,7 +278,7 @@ handoff-check-timing`` read against it gives the run 17 columns below::
   PORT TIMING FAIL (315 ports or facts beyond 3 ps or unmatched)
   PORT TIMING FAIL (8 ports or facts beyond 3 ps or unmatched)
 
-.. list-table:: Model minus layout session, ports beyond 3 ps and the worst (ps)
+.. list-table:: Model minus reference (``make handoff-check-timing``: outputs against the sign-off run, inputs against the layout session), ports beyond 3 ps and the worst (ps)
    :header-rows: 1
 
    * - Ports
