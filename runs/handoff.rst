@@ -318,14 +318,21 @@ pessimistic and falls in two groups:
   starts on a falling edge, and the model's hold arc for that edge is 19 ps
   above the layout's (run 16). The cause inside the model writer was not
   found.
-* ``flush_data`` outputs in hold at SS (306 of 512 beyond 3 ps). On
-  ``flush_data[367]`` of run 16 the model's early clock-to-output is 762.0 ps against
-  the layout's 767.4 ps, a path from ``u_flush.sel`` through three buffers,
-  an AO22, a hold buffer and the output buffer. The model is written by the
-  layout tool, whose timer read single arcs apart from OpenROAD's before
-  (``correlation.rst``). A model written by OpenROAD's ``write_timing_model``
-  from the same DEF and SPEF was tried and read 18 to 76 ps apart on every
-  output in hold, so the layout tool's writer stays.
+* ``flush_data`` outputs in hold at SS (306 of 512 beyond 3 ps). The model
+  is written by the layout tool, and carries its timer's delays. On
+  ``flush_data[348]`` of run 17 (5.72 ps), the early path runs from
+  ``u_flush.sel`` through three buffers and an ``AO22x2_ASAP7_75t_R`` whose
+  output drives 7.7 fF of wire to the output buffer at the pin. The layout
+  tool's timer, in a session on the same database and SPEF, reads that
+  AO22 at 43.87 ps; OpenROAD, as the sign-off command, reads it at 49.3 ps,
+  and the other stages within 0.5 ps. The difference is the two timers'
+  delay on a gate that drives a long resistive wire; the layout tool offers
+  no choice of delay calculator. A model written by OpenROAD's
+  ``write_timing_model`` from the same DEF and SPEF was also tried (run
+  16). It keeps the clock tree's delay as a separate clock-tree-path
+  attribute and its checks as single values, and the read-back script,
+  which expects the latency folded into the arcs, read it 18 to 76 ps apart
+  on every output in hold; reading such a model was not pursued.
 
 The timing read-back therefore still fails its 3 ps criterion on run 17, on
 about 315 ports at SS and 8 at FF, all on the pessimistic side.
