@@ -5,10 +5,135 @@ Stage times for make signoff
 command at each level and then the own checks (``scripts/signoff.sh``). It
 runs the slice's sign-off while the top is laid out, since the top needs
 only the slice's views and GDS until its own sign-off, whose levels check
-reads the slice's report. The whole target has not yet been run from a
-clean checkout. The times below were measured on the runs of record of
-this page, on this 15-core, 48 GB machine at the pinned thread counts
-(``FLOW_THREADS`` 4, ``ROUTE_THREADS`` 8), each stage as make ran it.
+reads the slice's report.
+
+Run 15: a clean checkout, ``make signoff RELEASE=1``
+----------------------------------------------------
+
+A fresh clone of commit 75a54b6, with ``build/`` an empty folder, on this
+15-core, 48 GB machine at the pinned thread counts (``FLOW_THREADS`` 4,
+``ROUTE_THREADS`` 8). The top's routed DEF and its ECO netlist came out
+byte for byte as run 14's, laid out at 8a971de, so run 15 is run 14's
+layout built again. A first start with ``RECORD=1 RELEASE=1`` stopped after
+the slice's layout, since the sign-off command refuses the pair
+(``SIGNOFF ERROR: CI and releases compare figures with the record; write
+it in a run of its own``); ``make signoff`` now stops on that pair before
+it builds anything, and the run was started again from an empty
+``build/``. ``build/signoff_times.txt`` of the run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Lane
+     - Start
+     - End
+     - Seconds
+     - Result
+   * - kit
+     - first
+     - 23:00:21
+     - 23:00:26
+     - 5
+     - PASS
+   * - slice-layout (synthesis to GDS and views)
+     - first
+     - 23:00:26
+     - 23:03:16
+     - 170
+     - PASS
+   * - slice-signoff
+     - slice
+     - 23:03:16
+     - 23:22:50
+     - 1,174
+     - PASS
+   * - slice-check-route
+     - slice
+     - 23:22:50
+     - 23:23:35
+     - 45
+     - PASS
+   * - scan-shift-slice
+     - slice
+     - 23:23:35
+     - 23:23:47
+     - 12
+     - PASS
+   * - sim-reset-x
+     - slice
+     - 23:23:47
+     - 23:23:47
+     - 0
+     - PASS
+   * - top-layout (synthesis to ECO, GDS and views)
+     - top
+     - 23:03:16
+     - 23:37:56
+     - 2,080
+     - PASS
+   * - top-bumps-check
+     - top
+     - 23:37:56
+     - 23:37:58
+     - 2
+     - PASS
+   * - flat-timing
+     - top
+     - 23:37:58
+     - 23:39:24
+     - 86
+     - PASS
+   * - top-check-route
+     - top
+     - 23:39:24
+     - 23:42:59
+     - 215
+     - PASS
+   * - scan-shift-top
+     - top
+     - 23:42:59
+     - 23:44:01
+     - 62
+     - PASS
+   * - top-signoff
+     - alone
+     - 23:44:01
+     - 03:00:29
+     - 11,788
+     - PASS
+   * - withdrawn-macro
+     - last
+     - 03:00:29
+     - 03:00:50
+     - 21
+     - PASS
+   * - total
+     -
+     -
+     -
+     - 14,429
+     - 13 passed, 0 failed
+
+The whole target took 4 h 0 min. The path through it is the slice's
+layout, the top's layout (34.7 min), the top's own checks (6.1 min) and the
+top's sign-off (3 h 16 min); the slice's lane ended 14 minutes before the
+top's layout. ``sim-reset-x`` reads 0 s because the run takes under one
+second. Its verdict lines::
+
+  SIGNOFF PASS zs_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS zs_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  13 passed, 0 failed
+
+Both reports say ``"release": true``, and both record checks passed (18
+and 19 items), so every main figure lies within 2% of ``signoff.csv``.
+``signoff.csv`` was not written again: with the figures equal to those of
+the record, a recording run at this commit was not made.
+
+Stage times of earlier runs
+---------------------------
+
+The times below were measured on earlier runs, each stage as make ran it.
 
 .. list-table::
    :header-rows: 1
@@ -58,6 +183,5 @@ this page, on this 15-core, 48 GB machine at the pinned thread counts
      - run 14
 
 The slice's synthesis, floorplan, placement and clock tree did not rerun
-in these runs and were not timed. With the slice's sign-off beside the top's
-layout, the path through the target is the slice's layout, the top's layout
-(about 36 minutes) and the top's sign-off, which took 3 h 39 min on run 12.
+in these runs and were not timed; run 15 above timed them with the rest of
+the slice's layout (170 s).

@@ -246,6 +246,17 @@ or flat.
      - 480 gcell edges over reserve, none over capacity
      - 0
      - 430.76 x 559.98 um die, 47.7%
+   * - run 15, ``make signoff RELEASE=1`` from a clean checkout (run 14's
+       layout, byte for byte)
+     - 75a54b6
+     - both levels to GDS and views, SIGNOFF PASS at both with
+       ``--release``, 13 of 13 items passed in 4 h 0 min
+     - +6.96 (slice +33.96), flat +5.35
+     - 0
+     - +9.19 ps at FF (slice +7.62), flat +8.03 ps
+     - as run 14
+     - 0
+     - 430.76 x 559.98 um die, 47.9%
    * - ``top_eco`` run 16, port buffers fixed at their pins
      - 4e57c9f
      - GDS, views; flow, flat and own checks only

@@ -594,3 +594,23 @@ The run ended with::
   PASS  levels       1 of 1 items passed, 0 s
   PASS  goals        5 of 5 items passed, 0 s
   SIGNOFF PASS zs_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Run 15: run 14's layout from a clean checkout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff RELEASE=1`` on a fresh clone of 75a54b6 (``make_signoff.rst``)
+laid out the top again from synthesis: its routed DEF and ECO netlist equal
+run 14's byte for byte, so the ECO made the same 68 flat swaps and 2 delay
+buffers. The ECO's flat steps at that commit still count the budgets from
+every register's mean, which ``flat_port_reference`` no longer does in flat
+timing; the steps only add hold margin. The top's sign-off with
+``--release`` ended after 3 h 16 min in::
+
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS zs_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its figures equal run 14's: setup +6.96 ps at SS, hold +9.19 ps at FF, IR
+drop 1.37% (9.60 mV), 378.5 mW, cell area 15,166 um2. Flat timing passed
+(setup +5.35 ps at SS, hold +8.03 ps at FF), as did the routed floorplan
+check, the bump feed check, scan shift through all six chains and the
+withdrawn-macro check.
