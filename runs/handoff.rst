@@ -264,7 +264,9 @@ Runs 16 and 17 pass the routed floorplan check, the bump feed check and
 scan shift through all six chains; run 17 also passes the equivalence of
 its ECO netlist (18.4 s), the placed floorplan check and the early
 sign-off run of its placed DEF (``SIGNOFF PARTIAL``, 5 passed). Neither
-has had a whole sign-off run.
+has had a whole sign-off run. The test command (``.ci/run``, ``make ci``)
+on a clean clone of e1058e4, with an empty home folder, passed 25 of 25
+steps in 57 minutes and built run 17's ECO netlist byte for byte.
 
 Their models were read back with ``scripts/timing_model.tcl`` as above.
 Run 16 was compared with the OpenROAD session on its layout
