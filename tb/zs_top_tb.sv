@@ -158,6 +158,24 @@ module zs_top_tb;
   int resets_core;
   int resets_reg;
 
+  // Reset edge sweep, quad ports then the load port
+  localparam int EDGE_PORTS = NUM_PORTS + 1;
+  bit edge_watch;
+  bit edge_in_reset;
+  bit edge_first;
+  int edge_offset_ps;
+  real edge_fall_time;
+  longint edge_count;
+  longint ready_edge [EDGE_PORTS];
+  longint take_edge [EDGE_PORTS];
+  longint pass_edge;
+  longint flush_edge;
+  int edge_takes_first [EDGE_PORTS];
+  int edge_takes_later [EDGE_PORTS];
+  int edge_idle [EDGE_PORTS];
+  int edge_outputs_first;
+  int edge_outputs_later;
+
   // Acceptance bookkeeping
   longint slice_free [NUM_SLICES];
   longint port_free [NUM_PORTS];
@@ -757,6 +775,92 @@ module zs_top_tb;
   function automatic void core_reset_rise();
     core_rise_edges = 0;
   endfunction
+
+  // Reset edge checks, from the first clk edge after each fall of rst_n.
+  // The reset window of the other tests leaves that edge out; this one judges
+  // it, because the ports must be closed from the first edge on.
+
+  function automatic string edge_port_name(int port);
+    return (port < NUM_PORTS) ? $sformatf("qin%0d", port) : "load";
+  endfunction
+
+  function automatic bit edge_valid(int port);
+    return (port < NUM_PORTS) ? qin_valid[port] : load_valid;
+  endfunction
+
+  function automatic bit edge_ready(int port);
+    return (port < NUM_PORTS) ? qin_ready[port] : load_ready;
+  endfunction
+
+  function automatic bit all_passes_valid();
+    bit all_valid = 1'b1;
+    for (int k = 0; k < NUM_PORTS; k++) begin
+      all_valid &= pass_valid[k];
+    end
+    return all_valid;
+  endfunction
+
+  function automatic void check_reset_edge();
+    string when = edge_first ? "the first edge" : "a later edge";
+    real offset_ps = ($realtime - edge_fall_time) * 1000.0;
+    bit any_pass = 1'b0;
+
+    if (edge_first && (offset_ps < edge_offset_ps - 0.5 || offset_ps > edge_offset_ps + 0.5)) begin
+      fail($sformatf("rst_n fell %0.1f ps before the edge, not %0d ps", offset_ps, edge_offset_ps));
+    end
+    for (int p = 0; p < EDGE_PORTS; p++) begin
+      if (!edge_valid(p)) begin
+        edge_idle[p]++;
+      end else if (edge_ready(p)) begin
+        if (edge_first) begin
+          edge_takes_first[p]++;
+        end else begin
+          edge_takes_later[p]++;
+        end
+        fail($sformatf("reset at offset %0d ps: %s took a beat at %0.3f ns, %s after rst_n fell",
+                       edge_offset_ps, edge_port_name(p), $realtime, when));
+      end
+    end
+    for (int k = 0; k < NUM_PORTS; k++) begin
+      any_pass |= pass_valid[k];
+    end
+    if (any_pass || flush_valid) begin
+      if (edge_first) begin
+        edge_outputs_first++;
+      end else begin
+        edge_outputs_later++;
+      end
+      fail($sformatf("reset at offset %0d ps: pass %b%b%b%b flush_valid %b at %0.3f ns, %s after rst_n fell",
+                     edge_offset_ps, pass_valid[3], pass_valid[2], pass_valid[1], pass_valid[0],
+                     flush_valid, $realtime, when));
+    end
+    edge_first = 1'b0;
+  endfunction
+
+  always @(posedge clk) begin
+    if (edge_watch) begin
+      edge_count++;
+      for (int p = 0; p < EDGE_PORTS; p++) begin
+        if (edge_ready(p)) begin
+          ready_edge[p] = edge_count;
+        end
+        if (edge_ready(p) && edge_valid(p)) begin
+          take_edge[p] = edge_count;
+        end
+      end
+      if (all_passes_valid()) begin
+        pass_edge = edge_count;
+      end
+      if (flush_valid) begin
+        flush_edge = edge_count;
+      end
+      if (edge_in_reset && !rst_n) begin
+        check_reset_edge();
+      end else begin
+        edge_in_reset = 1'b0;
+      end
+    end
+  end
 
   function automatic void reg_reset_fall();
     model.reset_reg();
@@ -2113,6 +2217,152 @@ module zs_top_tb;
       end
     endtask
 
+    // rst_n falls 20 to 340 ps ahead of a clk edge while every quad port
+    // takes quads of tile 1 and tile 2 is being loaded
+
+    function automatic port_beat_t edge_quad(int port, int index);
+      return make_quad(position((2 * port + index / 2) % NUM_SLICES, random_below(64)),
+                       4'(random_below(16)), random_cover(), spread_depth(24'(random32()), 4096));
+    endfunction
+
+    task automatic test_reset_edge();
+      localparam int FIRST_OFFSET_PS = 20;
+      localparam int LAST_OFFSET_PS = 340;
+      localparam int STEP_PS = 20;
+      localparam int TILE0_QUADS = 24;
+      localparam int LOAD_BEATS_FIRST = 16;
+      localparam int LOAD_BEATS_STEP = 23;
+      localparam int OUTPUTS_WAIT = 400;
+      localparam int FALL_WAIT_LIMIT = 3000;
+      localparam int READY_WINDOW = 8;
+      localparam int QUEUE_LEVEL = 12;
+      int index [NUM_PORTS];
+      int ready_before [EDGE_PORTS];
+      int passes_before;
+      int flushes_before;
+      int resets;
+      int load_start;
+      int waited;
+      bit all_taking;
+
+      set_traffic(0, 0, 100);
+      load_style = 0;
+      // Up to six lines a reset, all of which must reach the log
+      model.max_reports = 400;
+      for (int p = 0; p < EDGE_PORTS; p++) begin
+        ready_before[p] = 0;
+      end
+      passes_before = 0;
+      flushes_before = 0;
+      resets = 0;
+      edge_watch = 1'b1;
+
+      for (int offset = FIRST_OFFSET_PS; offset <= LAST_OFFSET_PS; offset += STEP_PS) begin
+        wait_cleared();
+
+        // Tile 0 flushed with tile 2 loaded; tile 1 runs on until the fall
+        for (int k = 0; k < NUM_PORTS; k++) begin
+          index[k] = port_queue[k].size();
+          for (int i = 0; i < TILE0_QUADS; i++) begin
+            push(k, edge_quad(k, index[k]));
+            index[k]++;
+          end
+          push(k, make_marker(k, 1'b1, 1'b1, RESET_CLEAR_VALUE));
+          index[k]++;
+        end
+
+        load_start = load_beats_total;
+        waited = 0;
+        forever begin
+          @(posedge clk);
+          #(clk_period - real'(offset) / 1000.0);
+          for (int k = 0; k < NUM_PORTS; k++) begin
+            while (port_queue[k].size() < QUEUE_LEVEL) begin
+              push(k, edge_quad(k, index[k]));
+              index[k]++;
+            end
+          end
+          all_taking = 1'b1;
+          for (int p = 0; p < EDGE_PORTS; p++) begin
+            all_taking &= take_edge[p] == edge_count;
+          end
+          if (load_beats_total - load_start >= LOAD_BEATS_FIRST + LOAD_BEATS_STEP * resets
+              && all_taking
+              && ((pass_edge == edge_count && flush_edge == edge_count) || waited > OUTPUTS_WAIT)) begin
+            break;
+          end
+          waited++;
+          if (waited > FALL_WAIT_LIMIT) begin
+            break;
+          end
+        end
+
+        // What the edge before the fall showed
+        for (int p = 0; p < EDGE_PORTS; p++) begin
+          if (ready_edge[p] == edge_count) begin
+            ready_before[p]++;
+          end
+          require(ready_edge[p] > 0 && edge_count - ready_edge[p] < READY_WINDOW,
+                  $sformatf("%s_ready high in the %0d edges before the fall at offset %0d ps",
+                            edge_port_name(p), READY_WINDOW, offset));
+        end
+        if (pass_edge == edge_count) begin
+          passes_before++;
+        end
+        if (flush_edge == edge_count) begin
+          flushes_before++;
+        end
+
+        rst_n = 1'b0;
+        edge_fall_time = $realtime;
+        edge_offset_ps = offset;
+        edge_first = 1'b1;
+        edge_in_reset = 1'b1;
+        core_reset_fall();
+        for (int k = 0; k < NUM_PORTS; k++) begin
+          push(k, edge_quad(k, 0));
+        end
+        resets++;
+        #(RESET_NS);
+        rst_n = 1'b1;
+        core_reset_rise();
+      end
+
+      // Traffic after the last reset
+      wait_cleared();
+      for (int k = 0; k < NUM_PORTS; k++) begin
+        index[k] = port_queue[k].size();
+        for (int i = 0; i < 200; i++) begin
+          push(k, edge_quad(k, index[k]));
+          index[k]++;
+        end
+      end
+      push_markers(1'b1, 1'b0, RESET_CLEAR_VALUE);
+      wait_quiet();
+      edge_watch = 1'b0;
+
+      $display("reset_edge: %0d resets, rst_n falling %0d to %0d ps before a clk edge in %0d ps steps",
+               resets, FIRST_OFFSET_PS, LAST_OFFSET_PS, STEP_PS);
+      $display("reset_edge: ready at the edge before the fall: qin0 %0d, qin1 %0d, qin2 %0d, qin3 %0d, load %0d",
+               ready_before[0], ready_before[1], ready_before[2], ready_before[3], ready_before[4]);
+      $display("reset_edge: all pass masks valid at the edge before the fall %0d, flush_valid %0d",
+               passes_before, flushes_before);
+      $display("reset_edge: takes at the first edge: qin0 %0d, qin1 %0d, qin2 %0d, qin3 %0d, load %0d",
+               edge_takes_first[0], edge_takes_first[1], edge_takes_first[2], edge_takes_first[3],
+               edge_takes_first[4]);
+      $display("reset_edge: takes at later edges: qin0 %0d, qin1 %0d, qin2 %0d, qin3 %0d, load %0d",
+               edge_takes_later[0], edge_takes_later[1], edge_takes_later[2], edge_takes_later[3],
+               edge_takes_later[4]);
+      $display("reset_edge: pass or flush valid at the first edge %0d times, at later edges %0d times",
+               edge_outputs_first, edge_outputs_later);
+
+      require(resets == (LAST_OFFSET_PS - FIRST_OFFSET_PS) / STEP_PS + 1, "a reset at every offset");
+      for (int p = 0; p < EDGE_PORTS; p++) begin
+        require(edge_idle[p] == 0, $sformatf("%s_valid high at every edge while rst_n was low",
+                                             edge_port_name(p)));
+      end
+    endtask
+
     // Scan shift, then both resets, then traffic
     task automatic scan_then_traffic();
       checks_on = 1'b0;
@@ -2291,6 +2541,23 @@ module zs_top_tb;
     background_registers = 1'b0;
     background_draws = 7;
     sweep_points = 0;
+    edge_watch = 1'b0;
+    edge_in_reset = 1'b0;
+    edge_first = 1'b0;
+    edge_offset_ps = 0;
+    edge_fall_time = 0.0;
+    edge_count = 0;
+    pass_edge = 0;
+    flush_edge = 0;
+    edge_outputs_first = 0;
+    edge_outputs_later = 0;
+    for (int p = 0; p < EDGE_PORTS; p++) begin
+      ready_edge[p] = 0;
+      take_edge[p] = 0;
+      edge_takes_first[p] = 0;
+      edge_takes_later[p] = 0;
+      edge_idle[p] = 0;
+    end
     last_ack_rise = 0.0;
     last_ack_fall = 0.0;
     last_request_drop = 0.0;
@@ -2329,6 +2596,7 @@ module zs_top_tb;
         tests.scan_then_traffic();
       end
       "random": tests.test_random();
+      "reset_edge": tests.test_reset_edge();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     tests.wait_quiet(60000);
