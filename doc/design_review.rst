@@ -75,8 +75,8 @@ run yet", the fix is untested.
      - high
      - Four-phase level handshake across the crossing, idle at zero on both
        sides. Each reset is synchronized into the other domain. An access
-       starts only while the ``clk`` side is out of reset and is done
-       exactly once.
+       starts only while the ``clk`` side is out of reset, and one that
+       meets ``rst_n`` is done exactly once.
      - ``test=reset_core``, ``test=reset_reg``, ``test=reset_both`` (each
        reset alone after odd and even access counts, in every cycle of the
        crossing, and an access in the first cycle after each reset)

@@ -169,11 +169,22 @@ first. A quad sees the result of every quad at its position that takes
 effect before it, however close they are.
 
 Pass masks leave on ``passK`` in the order in which ``qinK`` accepted the
-quads, each for one cycle with its tag. A quad is uncontended when
-neither it nor an older quad of its own port waits for another port's quad
-to the same slice. An uncontended quad gets its pass mask at most 14 cycles
-after the edge at which it was accepted. Two uncontended quads accepted
-back to back on one port at one position leave one cycle apart.
+quads, each for one cycle with its tag. A quad gets its pass mask at the
+edge at which ``passK_valid`` is sampled high with it, and every count of
+cycles to a pass mask ends at that edge.
+
+A quad is older than another when it belongs to an earlier tile, or to the
+same tile and was accepted at an earlier edge, or at the same edge on a
+lower port. A quad accepted at edge ``a`` is *uncontended* when no older
+quad of its own port, and no older quad of another port for the same slice,
+gets its pass mask after edge ``a + 10`` and before the quad's own. An
+uncontended quad gets its pass mask at most 14 cycles after the edge at
+which it was accepted. Two uncontended quads accepted back to back on one
+port at one position leave one cycle apart.
+
+A contended quad waits only for older quads, and the oldest waiting quad
+always goes on, so every quad gets its pass mask. How long it waits is
+otherwise free.
 
 Ports keep up four quads a cycle when each cycle's quads go to different
 slices. A quad at ``(qx, qy)`` belongs to slice ``{qy[0], qx[1:0]}``.
@@ -236,6 +247,13 @@ A loaded tile takes 512 beats from ``load_data``, positions 0 to 511 in
 order, in tile order. ``load_ready`` is high only while the unit takes load
 beats. Load beats may come with gaps, which delay the tile.
 
+The flush of tile N never waits for the load beats of tile N+2 in its
+buffer, and a load beat is taken only once that flush has reached its
+position. The flush of tile N+1 starts only after the last load beat of
+tile N+2 has been taken. A load producer may therefore wait for the flush
+beats of the tile whose buffer it loads, but not for later ones, and a
+flush consumer must not wait for load beats.
+
 Draw state and registers
 ------------------------
 
@@ -244,7 +262,9 @@ raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` steady,
 the unit raises ``reg_ack`` once the access is done (with ``reg_rdata``
 valid for a read while ``reg_ack`` is high), the requester drops
 ``reg_req``, and the unit drops ``reg_ack``. A new request may start once
-``reg_ack`` is low.
+``reg_ack`` is low. At the rated clocks and outside resets, ``reg_ack``
+rises at the fifth rising edge of ``reg_clk`` after ``reg_req`` rises, and
+falls at the first edge at which ``reg_req`` is low.
 
 .. list-table:: Register map (word addresses)
    :header-rows: 1
@@ -265,7 +285,8 @@ valid for a read while ``reg_ack`` is high), the requester drops
      - ``STATUS``
      - R
      - bit 0: both tile buffers cleared after ``rst_n``; bit 1: a first word
-       is staged; bits 5:2: entry of the staged word
+       is staged; bits 5:2: entry of the staged word, zero when none is
+       staged
    * - ``0x21``
      - ``FLUSH_WRITTEN``
      - R
@@ -328,10 +349,12 @@ cycles after ``rst_n`` rises. A register access that has not been
 acknowledged when ``rst_n`` falls, or that starts during it, waits and is
 done exactly once after the ``clk`` side has left reset.
 
-``reg_rst_n`` alone returns the register port to idle, with ``reg_ack`` low,
-and drops the staged word. An access in progress when it falls is done at
-most once, never as part of an entry. The ``clk`` domain keeps running
-quads and tiles.
+``reg_rst_n`` alone returns the register port to idle and drops the staged
+word, and ``reg_ack``, if high, falls at the first or second rising edge of
+``reg_clk`` after ``reg_rst_n`` falls. An access in progress when
+``reg_rst_n`` falls is done whole or not at all, and a request still high
+after the release is taken as a new access. The ``clk`` domain keeps
+running quads and tiles.
 
 After either reset, an access or a quad presented in the first cycle after
 the release is handled as any other.
@@ -351,7 +374,8 @@ Slice ports
 ``zs_slice`` is hardened once and placed eight times. Its quad, load, flush
 and tile inputs are registered at its west edge, and its pass and flush
 outputs leave from registers at its east edge. ``rst_n`` is synchronous at
-the slice.
+the slice. Its latencies are counted as at the top, from the edge at which
+the slice takes an input to the edge at which its output is sampled high.
 
 .. list-table::
    :header-rows: 1

@@ -53,9 +53,11 @@ and every quad carries its tile number. Port 0's marker for tile N stores the
 flush flag of N and the setup of N+2 (load, or clear with a new clear value)
 with the bank of N. A quad issues from the head of its port only when no
 older quad for the same slice is held in any skid buffer, where older means
-an earlier tile, or the same tile and earlier acceptance. Issued quads write
-back in issue order, because the slice latency is fixed. A port accepts
-nothing after a marker whose next bank is not set up.
+an earlier tile, or the same tile and earlier acceptance. The model accepts
+one beat at a time, and quads that the unit accepts at one edge in port
+order are one of its interleavings. Issued quads write back in issue order,
+because the slice latency is fixed. A port accepts nothing after a marker
+whose next bank is not set up.
 
 A bank goes through four states. It is ready once set up for its tile,
 active once a port has sent a beat of that tile, draining once every port

@@ -148,8 +148,9 @@ time, and no netlist, DEF or GDS of the unit may name it.
 Quad pipeline
 -------------
 
-Cycle 0 is the edge at which a port accepts the quad. The table is the
-latency budget for a quad that no other port delays.
+Cycle 0 is the edge at which a port accepts the quad, and cycle n ends at
+edge n. The table is the latency budget for a quad that no other port
+delays.
 
 .. list-table::
    :header-rows: 1
@@ -188,16 +189,18 @@ latency budget for a quad that no other port delays.
      - pass mask output register, and the result drives the SRAM write
    * - 10
      - top, east
-     - capture register beside the slice
+     - capture register beside the slice, merge to the quad's port
    * - 11
      - top, east
-     - merge to the quad's port, output register, ``passK_valid``
+     - output register, ``passK_valid``
 
-The path uses 11 of the 14 cycles allowed. If placed timing needs it, one
-more stage may go into the distribution (cycle 3) and one into the merge
-(cycle 10), which makes 13, and the last cycle stays in reserve. The slice
-sees a quad for six cycles, from the feed register at its input (cycle 3)
-to its pass mask register (cycle 9), and a flush request for five.
+The output register drives ``passK_valid`` in cycle 11, so it is sampled
+high at edge 11, and the path uses 11 of the 14 cycles allowed. If placed
+timing needs it, one more stage may go into the distribution (cycle 3) and
+one into the merge (cycle 10), which makes 13, and the last cycle stays in
+reserve. The slice sees a quad for six cycles, from the feed register at its
+input (cycle 3) to its pass mask register (cycle 9), and a flush request for
+five.
 
 The SRAM read path in cycle 7 (macro access, bank select and clear
 substitution) is about 460 ps at SS. This is an estimate on the macro's
@@ -742,7 +745,11 @@ pass, as *Protocol models* records.
 
 The workload run of the testbench reports four figures. ``quads_per_cycle``
 is taken over a steady window with all four ports busy and no slice
-conflict. ``max_latency_cycles`` covers every uncontended quad.
+conflict. ``max_latency_cycles`` covers every uncontended quad. The bench
+counts it from the accepting edge to the edge after which ``passK_valid``
+rises, one edge short of the count of *Interface of the depth-stencil unit*
+(section Order and results). The latency is therefore the figure plus one,
+and the limit of 14 cycles asks for a figure of at most 13.
 ``same_position_gap_cycles`` is the gap between the pass masks of
 back-to-back quads at one position. ``tile_swap_stall_cycles`` counts the
 cycles any port waits at a marker for its next bank, over loaded and flushed
@@ -796,5 +803,6 @@ Sign-off targets
      - 144 ``fakeregfile_64x64``, no ``fakeregfile_128x64`` in any netlist,
        DEF or GDS
    * - Workload figures
-     - ``quads_per_cycle`` at least 4, ``max_latency_cycles`` at most 14,
+     - ``quads_per_cycle`` at least 4, ``max_latency_cycles`` at most 13
+       (a latency of 14 cycles),
        ``same_position_gap_cycles`` at most 1, ``tile_swap_stall_cycles`` 0

@@ -81,7 +81,7 @@ or flat.
      - 
      - 
      - 
-     - 4.000 quads a cycle, 10 cycles latency
+     - 4.000 quads a cycle, 11 cycles latency
 
    * - ``slice_route`` rebuilt
      - b6d485c
