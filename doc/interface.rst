@@ -189,7 +189,8 @@ otherwise free.
 Ports keep up four quads a cycle when each cycle's quads go to different
 slices. A quad at ``(qx, qy)`` belongs to slice ``{qy[0], qx[1:0]}``.
 
-``qinK_ready`` comes from a register. It is low during and after reset until
+``qinK_ready`` comes from a register, gated by ``rst_n`` as given under
+Resets. It is low during and after reset until
 both tile buffers are cleared, while the port's buffer is full, and from the
 acceptance of a marker until the buffer of the next tile is ready.
 
@@ -342,12 +343,26 @@ each low for at least 40 ns with both clocks running.
 ``rst_n`` alone empties every buffer and pipeline of the ``clk`` domain,
 drops every quad whose pass mask has not left, abandons any flush beat not
 yet taken, and returns to tile 0 with tiles 0 and 1 to be cleared. Entries
-and ``FLUSH_WRITTEN`` are cleared. ``qinK_ready`` and ``load_ready`` are low and ``flush_valid``,
-``passK_valid`` are low from the first edge of ``clk`` after ``rst_n`` falls
-until the clear of both buffers has finished, which is at most 200 ``clk``
-cycles after ``rst_n`` rises. A register access that has not been
-acknowledged when ``rst_n`` falls, or that starts during it, waits and is
-done exactly once after the ``clk`` side has left reset.
+and ``FLUSH_WRITTEN`` are cleared.
+
+``qinK_ready``, ``load_ready``, ``passK_valid`` and ``flush_valid`` fall
+with ``rst_n`` itself, without waiting for an edge of ``clk``, at most
+345 ps after it at the pins. They are low at every rising edge of ``clk``
+that comes 345 ps or more after the fall, so no quad or load beat is taken
+there and no pass mask or flush beat is shown. At an earlier edge each of
+them may still show its value from before the fall. A quad or load beat
+taken there is dropped with the rest, and a pass mask or flush beat shown
+there has left. All four stay low until the clear of both buffers has
+finished, which is at most 200 ``clk`` cycles after ``rst_n`` rises.
+
+The register port sees ``rst_n`` through a two-stage synchronizer on
+``reg_clk``. So ``reg_ack`` can still rise at the first or second rising
+edge of ``reg_clk`` after ``rst_n`` falls, or at the third when the fall
+comes just before an edge. Such an access was done before the reset: a
+write it made is cleared with the entries, and a read returns the entry as
+it was. Every other access that is under way when ``rst_n`` falls, or that
+starts during the reset, waits and is done exactly once after the ``clk``
+side has left reset.
 
 ``reg_rst_n`` alone returns the register port to idle and drops the staged
 word, and ``reg_ack``, if high, falls at the first or second rising edge of

@@ -162,7 +162,7 @@ delays.
    * - 1
      - top, west
      - port register with a two-entry skid buffer, so ready comes from a
-       flop
+       flop (gated only by the core reset)
    * - 2
      - top, west
      - slice decode, issue check, draw-state lookup, issue
@@ -421,9 +421,10 @@ map except the staging lives on the ``clk`` side. An access takes a few
 
 Each reset is also synchronized into the other domain, so either reset
 returns both halves of the crossing to idle. An access starts only while a
-synchronized "``clk`` side out of reset" level is high. An access that
-meets ``rst_n`` waits and is done once afterwards, and ``reg_ack`` rises
-only when the ``clk`` side has completed it.
+synchronized "``clk`` side out of reset" level is high. An access that the
+register port has not acknowledged when the synchronized ``rst_n`` reaches
+it waits and is done once afterwards, and ``reg_ack`` rises only when the
+``clk`` side has completed it.
 
 Each path between the two clocks starts at a register that holds its value
 while the handshake level crosses. The constraints bound each such path to
@@ -470,12 +471,24 @@ Resets
 ~~~~~~
 
 The scan flops of ASAP7 have no asynchronous reset. Each reset pin therefore
-goes through a ``zs_reset_sync`` in its domain, and through a second one in
-the other domain for the register crossing. The synchronizer is built from
-the kit's non-scan flop with asynchronous reset. It asserts with the pin and
-releases two edges after it. Its output is distributed as a synchronous
-reset through two register stages (a root and one per region). The slices
-get a registered synchronous reset from the top.
+goes through a ``zs_reset_sync`` in its domain, built from the kit's non-scan
+flop with asynchronous reset. It asserts with the pin and releases two edges
+after it. Its output is distributed as a synchronous reset through two
+register stages (a root and one per region). The slices get a registered
+synchronous reset from the top.
+
+The synchronizer's output falls at a time unrelated to the clock. Registers
+that read it as data can each see the fall at a different edge, or go
+metastable, and a register that the same reset does not clear afterwards
+keeps that state. In its own domain the core reset's output gates the
+ports' ``qinK_ready``, ``load_ready``, ``passK_valid`` and ``flush_valid``
+directly, so that they fall with the pin, and the port buffers take a beat
+only when the gated ready shows it. The root register samples it as the
+first stage of the distribution. Every other register there is cleared by
+the distributed reset two or three edges later, which wipes whatever it
+took at the edge of the fall. The other domain is not reset by it, so each
+reset reaches that domain through a plain two-stage ``zs_sync``, and every
+decision there on the other side's reset reads that one synchronized level.
 
 .. list-table:: What each reset does alone
    :header-rows: 1
@@ -499,13 +512,14 @@ get a registered synchronous reset from the top.
 the same minimum length of 40 ns. Each reset synchronizer asserts with its
 pin, and its output stays asserted until two edges after release, so the
 pipelines and the bank clear need no minimum length. The length is set by
-the crossing. While ``rst_n`` is low, the ``reg_clk`` side must withdraw its
-request before the ``clk`` side leaves reset. Otherwise the ``clk`` side
-could act on the stale request and then see it raised again, and do the
-access twice. The ``reg_clk`` side withdraws at its first clean edge after
-the pin falls, which is up to two periods (20 ns) later when the pin falls
-just before an edge. The same edge clears its synchronizers of the ``clk``
-side's levels. We double this to 40 ns for margin. ``reg_rst_n`` gets the
+the crossing. The ``reg_clk`` side must see ``rst_n`` through its
+synchronizer, which takes two edges and a third when the pin falls just
+before one. It then withdraws a pending request, up to four periods (40 ns)
+after the fall, and the same edge clears its synchronizers of the ``clk``
+side's levels. A 40 ns reset lets the ``clk`` side leave reset about 43 ns
+after the fall, which can come before that withdrawal. So after either reset
+the ``clk`` side takes a request only once it has seen the request low, and
+a request still up from before is not done twice. ``reg_rst_n`` gets the
 same minimum. Its far side runs on ``clk`` and acts within a few cycles, so
 40 ns is ample there.
 

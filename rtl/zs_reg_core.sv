@@ -35,24 +35,26 @@ module zs_reg_core
   input  logic [COUNT_W-1:0]                       flush_written
 );
 
-  logic                   reg_view_n;
+  logic                   reg_up;
   logic                   crossing_rst;
   logic                   request_sync;
+  logic                   request_armed;
   logic                   access;
   logic                   read_clk;
   logic [STATE_W-1:0]     entry_state;
   logic [27:0]            stencil_word;
   logic [REG_DATA_W-1:0]  read_next;
 
-  // reg_rst_n as seen from clk
-  zs_reset_sync u_reg_reset_sync (
-    .clk       (clk),
-    .rst_n_in  (reg_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (reg_view_n)
+  // reg_rst_n as seen from clk, synchronized on assertion as well, since
+  // the draw-state table behind this crossing is not reset by it
+  zs_sync u_reg_up_sync (
+    .clk      (clk),
+    .rst      (1'b0),
+    .async_in (reg_rst_n),
+    .sync_out (reg_up)
   );
 
-  assign crossing_rst = rst | ~reg_view_n;
+  assign crossing_rst = rst | ~reg_up;
 
   zs_sync u_request_sync (
     .clk      (clk),
@@ -62,7 +64,18 @@ module zs_reg_core
   );
 
   // Handshake
-  assign access = request_sync & ~acknowledge;
+  // After either reset a request counts only once it has been seen low. The
+  // reg_clk side withdraws a request that met rst_n up to four of its cycles
+  // after the fall, which can be after this side has left a short reset.
+  always_ff @(posedge clk) begin
+    if (crossing_rst) begin
+      request_armed <= 1'b0;
+    end else if (!request_sync) begin
+      request_armed <= 1'b1;
+    end
+  end
+
+  assign access = request_sync & ~acknowledge & request_armed;
 
   always_ff @(posedge clk) begin
     if (crossing_rst) begin

@@ -43,7 +43,7 @@ module zs_reg_port
   logic                     port_sync_n;
   logic                     port_stage_n;
   logic                     port_rst;
-  logic                     core_view_n;
+  logic                     core_up;
   logic                     view_rst;
   logic                     acknowledge_sync;
   logic                     clk_up_sync;
@@ -73,14 +73,17 @@ module zs_reg_port
   assign port_rst = ~port_sync_n | ~port_stage_n;
 
   // rst_n as seen from reg_clk
-  zs_reset_sync u_core_reset_sync (
-    .clk       (reg_clk),
-    .rst_n_in  (rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (core_view_n)
+  // Every decision on the clk side's reset reads this one synchronized
+  // level, which falls two or three edges after the pin, so that no two
+  // flops can see the fall at different edges.
+  zs_sync u_core_up_sync (
+    .clk      (reg_clk),
+    .rst      (1'b0),
+    .async_in (rst_n),
+    .sync_out (core_up)
   );
 
-  assign view_rst = port_rst | ~core_view_n;
+  assign view_rst = port_rst | ~core_up;
 
   // Levels from the clk side
   zs_sync u_acknowledge_sync (
@@ -132,13 +135,13 @@ module zs_reg_port
           end
         end
         SEND: begin
-          if (core_view_n && clk_up_sync && !acknowledge_sync) begin
+          if (core_up && clk_up_sync && !acknowledge_sync) begin
             request <= 1'b1;
             state <= WAIT;
           end
         end
         WAIT: begin
-          if (!core_view_n) begin
+          if (!core_up) begin
             request <= 1'b0;
             state <= SEND;
           end else if (acknowledge_sync) begin
@@ -166,7 +169,7 @@ module zs_reg_port
   always_ff @(posedge reg_clk) begin
     if (port_rst) begin
       reg_rdata <= '0;
-    end else if (state == WAIT && core_view_n && acknowledge_sync) begin
+    end else if (state == WAIT && core_up && acknowledge_sync) begin
       reg_rdata <= read_data | ((held_addr == REG_STATUS) ? status_bits : '0);
     end
   end
@@ -174,7 +177,7 @@ module zs_reg_port
   // Staged first word
   // A STENCIL write is staged when it completes, and a DEPTH write that took
   // the staged word drops it.
-  assign stage_write = (state == WAIT) & core_view_n & acknowledge_sync & held_write & ~held_addr[REG_ADDR_W-1] & ~held_addr[0];
+  assign stage_write = (state == WAIT) & core_up & acknowledge_sync & held_write & ~held_addr[REG_ADDR_W-1] & ~held_addr[0];
 
   zs_clock_gate u_stage_gate (
     .clk       (reg_clk),
@@ -191,7 +194,7 @@ module zs_reg_port
   always_ff @(posedge reg_clk) begin
     if (port_rst) begin
       staged_valid <= 1'b0;
-    end else if (state == WAIT && core_view_n && acknowledge_sync && held_write && !held_addr[REG_ADDR_W-1]) begin
+    end else if (state == WAIT && core_up && acknowledge_sync && held_write && !held_addr[REG_ADDR_W-1]) begin
       staged_valid <= ~held_addr[0] | (staged_valid & ~held_use_staged);
     end
   end

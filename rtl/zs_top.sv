@@ -75,13 +75,11 @@ module zs_top
 
 
   // Resets
-  logic                                              sync_rst;
+  logic                                              port_enable;
   logic                                              west_rst;
   logic                                              east_rst;
   logic                                              north_rst;
   logic [NUM_SLICES-1:0]                             slice_rst_n;
-  logic                                              west_ready_rst;
-  logic                                              east_valid_rst;
 
   // Quad ports and issue
   logic [NUM_PORTS-1:0]                              port_valid;
@@ -199,15 +197,12 @@ module zs_top
     .clk         (clk),
     .rst_n       (rst_n),
     .test_mode   (test_mode),
-    .sync_rst    (sync_rst),
+    .port_enable (port_enable),
     .west_rst    (west_rst),
     .east_rst    (east_rst),
     .north_rst   (north_rst),
     .slice_rst_n (slice_rst_n)
   );
-
-  assign west_ready_rst = sync_rst | west_rst;
-  assign east_valid_rst = sync_rst | east_rst;
 
   // Quad port pins
   assign port_valid = {qin3_valid, qin2_valid, qin1_valid, qin0_valid};
@@ -235,7 +230,7 @@ module zs_top
     zs_top_port u_port (
       .clk          (clk),
       .rst          (west_rst),
-      .ready_rst    (west_ready_rst),
+      .port_enable  (port_enable),
       .test_mode    (test_mode),
       .qin_valid    (port_valid[port]),
       .qin_ready    (port_ready[port]),
@@ -377,7 +372,7 @@ module zs_top
   zs_top_load u_load (
     .clk          (clk),
     .rst          (west_rst),
-    .ready_rst    (west_ready_rst),
+    .port_enable  (port_enable),
     .test_mode    (test_mode),
     .load_valid   (load_valid),
     .load_ready   (load_ready),
@@ -772,7 +767,7 @@ module zs_top
   zs_top_flush u_flush (
     .clk           (clk),
     .rst           (east_rst),
-    .valid_rst     (east_valid_rst),
+    .port_enable   (port_enable),
     .test_mode     (test_mode),
     .slice_valid   (slice_flush_valid),
     .slice_data    (slice_flush_data),
@@ -791,7 +786,7 @@ module zs_top
   zs_top_merge u_merge (
     .clk         (clk),
     .rst         (east_rst),
-    .valid_rst   (east_valid_rst),
+    .port_enable (port_enable),
     .test_mode   (test_mode),
     .slice_valid (slice_pass_valid),
     .slice_mask  (slice_pass_mask),

@@ -13,7 +13,7 @@ module zs_top_flush
 (
   input  logic                                   clk,
   input  logic                                   rst,
-  input  logic                                   valid_rst,
+  input  logic                                   port_enable,
   input  logic                                   test_mode,
 
   // Slice flush outputs
@@ -82,6 +82,7 @@ module zs_top_flush
   logic                                              fill_shown;
   logic                                              fill_other;
   logic                                              fill_slot;
+  logic                                              shown_valid;
   logic                                              other_valid;
   logic                                              sel;
   logic [1:0][BEAT_W-1:0]                            slot_data;
@@ -174,21 +175,22 @@ module zs_top_flush
   // that sel points to. A beat moves from the FIFO into a free slot on
   // registered state alone, so flush_ready only decides which slot is shown
   // next and reaches four flops.
+  assign flush_valid = shown_valid & port_enable;
   assign take = flush_valid & flush_ready;
-  assign fill_shown = ~flush_valid & not_empty;
-  assign fill_other = flush_valid & ~other_valid & not_empty;
+  assign fill_shown = ~shown_valid & not_empty;
+  assign fill_other = shown_valid & ~other_valid & not_empty;
   assign move = fill_shown | fill_other;
   assign fill_slot = fill_shown ? sel : ~sel;
 
   always_ff @(posedge clk) begin
-    if (valid_rst) begin
-      flush_valid <= 1'b0;
+    if (rst) begin
+      shown_valid <= 1'b0;
       other_valid <= 1'b0;
     end else if (take) begin
-      flush_valid <= other_valid | fill_other;
+      shown_valid <= other_valid | fill_other;
       other_valid <= 1'b0;
     end else begin
-      flush_valid <= flush_valid | fill_shown;
+      shown_valid <= shown_valid | fill_shown;
       other_valid <= other_valid | fill_other;
     end
   end

@@ -8,7 +8,7 @@ module zs_top_load
 (
   input  logic                                 clk,
   input  logic                                 rst,
-  input  logic                                 ready_rst,
+  input  logic                                 port_enable,
   input  logic                                 test_mode,
 
   // Load pins
@@ -34,6 +34,7 @@ module zs_top_load
   logic                    ready_if_accept;
   logic                    ready_if_idle;
   logic                    ready_next;
+  logic                    ready_reg;
   logic                    beat_clk;
   logic                    first_clk;
   logic                    second_clk;
@@ -55,6 +56,7 @@ module zs_top_load
   // Position counter and ready
   // A beat is taken only below the limit, which in a flush and load pass
   // is the number of positions whose flush requests have already gone out.
+  assign load_ready = ready_reg & port_enable;
   assign accept = load_valid & load_ready;
   assign load_pos_next = accept ? load_pos + 1'b1 : load_pos;
   assign ready_if_accept = load_enable & (load_pos + 1'b1 < load_limit);
@@ -73,17 +75,17 @@ module zs_top_load
   end
 
   always_ff @(posedge clk) begin
-    if (ready_rst) begin
-      load_ready <= 1'b0;
+    if (rst) begin
+      ready_reg <= 1'b0;
     end else begin
-      load_ready <= ready_next;
+      ready_reg <= ready_next;
     end
   end
 
   // Beat register, written in every ready cycle
   zs_clock_gate u_beat_gate (
     .clk       (clk),
-    .enable    (load_ready),
+    .enable    (ready_reg),
     .test_mode (test_mode),
     .gated_clk (beat_clk)
   );

@@ -4,7 +4,7 @@ module zs_top_merge
 (
   input  logic                                   clk,
   input  logic                                   rst,
-  input  logic                                   valid_rst,
+  input  logic                                   port_enable,
   input  logic                                   test_mode,
 
   // Slice pass outputs
@@ -27,6 +27,7 @@ module zs_top_merge
   logic [NUM_PORTS-1:0][NUM_SAMPLES-1:0]         port_mask;
   logic [NUM_PORTS-1:0][TAG_W-1:0]               port_tag;
   logic [NUM_PORTS-1:0]                          output_clk;
+  logic [NUM_PORTS-1:0]                          valid_reg;
 
   // Capture registers, with the port field decoded
   for (genvar slice = 0; slice < NUM_SLICES; slice++) begin : g_capture
@@ -100,11 +101,13 @@ module zs_top_merge
   end
 
   always_ff @(posedge clk) begin
-    if (valid_rst) begin
-      pass_valid <= '0;
+    if (rst) begin
+      valid_reg <= '0;
     end else begin
-      pass_valid <= port_any;
+      valid_reg <= port_any;
     end
   end
+
+  assign pass_valid = valid_reg & {NUM_PORTS{port_enable}};
 
 endmodule

@@ -4,7 +4,7 @@ module zs_top_port
 (
   input  logic                               clk,
   input  logic                               rst,
-  input  logic                               ready_rst,
+  input  logic                               port_enable,
   input  logic                               test_mode,
 
   // Port pins
@@ -57,7 +57,11 @@ module zs_top_port
   logic                         tile_open_if_mark;
   logic                         tile_open;
   logic                         ready_next;
+  logic                         ready_reg;
 
+  // Ready falls with rst_n, and the buffer takes only what the port shows
+  // as taken.
+  assign qin_ready = ready_reg & port_enable;
   assign push = qin_valid & qin_ready;
   assign push_tile = port_tile;
 
@@ -71,7 +75,7 @@ module zs_top_port
   // A free slot is written in every cycle in which ready is high, and only
   // its valid bit depends on qin_valid, so the gate enable comes from flops.
   for (genvar slot = 0; slot < 2; slot++) begin : g_slot
-    assign slot_load[slot] = qin_ready & (push_slot == slot[0]);
+    assign slot_load[slot] = ready_reg & (push_slot == slot[0]);
 
     zs_clock_gate u_slot_gate (
       .clk       (clk),
@@ -150,10 +154,10 @@ module zs_top_port
   assign ready_next = init_done & (push ? (space_if_push & (qin_mark ? tile_open_if_mark : tile_open)) : (space_if_idle & tile_open));
 
   always_ff @(posedge clk) begin
-    if (ready_rst) begin
-      qin_ready <= 1'b0;
+    if (rst) begin
+      ready_reg <= 1'b0;
     end else begin
-      qin_ready <= ready_next;
+      ready_reg <= ready_next;
     end
   end
 

@@ -5,7 +5,7 @@ module zs_top_reset
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  test_mode,
-  output logic                  sync_rst,
+  output logic                  port_enable,
   output logic                  west_rst,
   output logic                  east_rst,
   output logic                  north_rst,
@@ -26,9 +26,10 @@ module zs_top_reset
     .rst_n_out (sync_rst_n)
   );
 
-  // The port flops also take the synchronizer output, which asserts with
-  // the pin, so ready and valid outputs drop at the first edge of a reset.
-  assign sync_rst = ~sync_rst_n;
+  // The synchronizer output falls with the pin, so the ready and valid
+  // outputs that it gates drop without waiting for an edge. Registers take
+  // the reset only through the stages below.
+  assign port_enable = sync_rst_n;
 
   // Distribution stages
   always_ff @(posedge clk) begin

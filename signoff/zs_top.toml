@@ -50,22 +50,29 @@ reason = "register words are at most 28 bits, and writes ignore bits 31 to 28"
 scheme = "reset"
 modes = ["func"]
 from = ["rst_n"]
-to = ["u_reset.u_sync.stage1", "u_reset.u_sync.stage2", "u_reg_port.u_core_reset_sync.stage1", "u_reg_port.u_core_reset_sync.stage2"]
-reason = "rst_n asserts asynchronously and is released through a two-stage synchronizer in each clock domain"
+to = ["u_reset.u_sync.stage1", "u_reset.u_sync.stage2"]
+reason = "rst_n asserts asynchronously and is released through a two-stage synchronizer in the clk domain"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["reg_rst_n"]
-to = ["u_reg_port.u_port_reset_sync.stage1", "u_reg_port.u_port_reset_sync.stage2", "u_reg_core.u_reg_reset_sync.stage1", "u_reg_core.u_reg_reset_sync.stage2"]
-reason = "reg_rst_n asserts asynchronously and is released through a two-stage synchronizer in each clock domain"
+to = ["u_reg_port.u_port_reset_sync.stage1", "u_reg_port.u_port_reset_sync.stage2"]
+reason = "reg_rst_n asserts asynchronously and is released through a two-stage synchronizer in the reg_clk domain"
+
+[[crossing]]
+scheme = "synchroniser"
+modes = ["func"]
+from = ["rst_n", "reg_rst_n"]
+to = ["u_reg_port.u_core_up_sync.stage1", "u_reg_core.u_reg_up_sync.stage1"]
+reason = "each reset reaches the domain that it does not reset through a plain two-stage synchronizer, whose output is the only level there that reads it"
 
 [[crossing]]
 scheme = "other"
 modes = ["func"]
 from = ["rst_n"]
-to = ["g_port[*].u_port.qin_ready", "u_flush.flush_valid", "u_flush.other_valid", "u_load.load_ready", "u_merge.pass_valid", "u_reset.root_rst_n"]
-reason = "the port flops take the core reset synchronizer's output as a synchronous reset, so its asynchronous assertion reaches them within a cycle and drops ready and valid at the first edge; release is synchronized, and the SDC bounds the assertion path to one clk period"
+to = ["u_reset.root_rst_n", "g_port[*].u_port.*", "u_issue.*", "u_load.*", "u_flush.*"]
+reason = "the clk synchronizer's output falls with rst_n and gates qinK_ready, load_ready, passK_valid and flush_valid, and through them the acceptance and take logic behind the ports, so no beat passes at an edge that the fall reaches in time; the root register samples it as the first stage of the distributed reset, which clears every other register listed here two or three edges later; release is synchronized, and the SDC bounds each assertion path to one clk period with the port budgets counted"
 
 [[crossing]]
 scheme = "synchroniser"
