@@ -148,7 +148,6 @@ module zs_top_tb;
 
   // Reset windows
   bit checks_on;
-  bit core_skip_edge;
   bit core_window;
   int core_rise_edges;
   bit ready_seen [NUM_PORTS];
@@ -308,12 +307,6 @@ module zs_top_tb;
     cycle++;
     model.cycle = cycle;
     if (!checks_on) begin
-      drive_ports();
-      drive_load(1'b0);
-      drive_flush_ready();
-    end else if (core_skip_edge) begin
-      // Outputs sampled here were set before the reset fell
-      core_skip_edge = 1'b0;
       drive_ports();
       drive_load(1'b0);
       drive_flush_ready();
@@ -706,6 +699,8 @@ module zs_top_tb;
 
   always @(posedge reg_clk) begin
     if (!reg_rst_n) begin
+      // reg_rst_n reaches the port through its synchronizer, so reg_ack may
+      // still be high at the first edge
       if (reg_skip_edge) begin
         reg_skip_edge = 1'b0;
       end else if (reg_ack && checks_on) begin
@@ -745,7 +740,6 @@ module zs_top_tb;
 
   function automatic void core_reset_fall();
     model.reset_core();
-    core_skip_edge = 1'b1;
     core_window = 1'b1;
     core_rise_edges = -1;
     clear_late_reported = 1'b0;
@@ -776,9 +770,8 @@ module zs_top_tb;
     core_rise_edges = 0;
   endfunction
 
-  // Reset edge checks, from the first clk edge after each fall of rst_n.
-  // The reset window of the other tests leaves that edge out; this one judges
-  // it, because the ports must be closed from the first edge on.
+  // Reset edge sweep, from the first clk edge after each fall of rst_n, with
+  // counts per port of what each edge showed
 
   function automatic string edge_port_name(int port);
     return (port < NUM_PORTS) ? $sformatf("qin%0d", port) : "load";
@@ -2505,7 +2498,6 @@ module zs_top_tb;
     flush_ready_percent = 100;
     flush_hold_cycles = 0;
     flush_was_stuck = 1'b0;
-    core_skip_edge = 1'b0;
     core_window = 1'b0;
     core_rise_edges = -1;
     clear_late_reported = 1'b0;
