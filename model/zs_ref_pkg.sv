@@ -238,9 +238,12 @@ package zs_ref_pkg;
     bit [31:0] access_wdata;
     bit access_committed;
     bit access_split;
+    bit access_at_reset;
     bit read_snapshot;
     bit [31:0] read_values [$];
     bit [31:0] read_care [$];
+    bit [31:0] reset_read_values [$];
+    bit [31:0] reset_read_care [$];
     int flush_written_start;
     int cleared_start;
     bit [31:0] flush_written_history [$];
@@ -282,6 +285,7 @@ package zs_ref_pkg;
       access_active = 1'b0;
       access_committed = 1'b0;
       access_split = 1'b0;
+      access_at_reset = 1'b0;
       foreach (depth_outcomes[f]) begin
         depth_outcomes[f] = '{0, 0};
         stencil_outcomes[f] = '{0, 0};
@@ -314,6 +318,16 @@ package zs_ref_pkg;
     // Resets
 
     function void reset_core();
+      // A read under way may still be acknowledged with the values from
+      // before the fall, so they are kept until the acknowledge
+      access_at_reset = access_active && !access_committed;
+      if (access_at_reset && !access_we) begin
+        snapshot_read();
+        reset_read_values = read_values;
+        reset_read_care = read_care;
+        read_snapshot = 1'b0;
+      end
+
       tiles.delete();
       tiles[0] = new(0, 1'b0, RESET_CLEAR_VALUE);
       tiles[1] = new(1, 1'b0, RESET_CLEAR_VALUE);
@@ -368,6 +382,7 @@ package zs_ref_pkg;
       access_active = 1'b0;
       access_committed = 1'b0;
       access_split = 1'b0;
+      access_at_reset = 1'b0;
     endfunction
 
     function void set_cleared();
@@ -427,6 +442,7 @@ package zs_ref_pkg;
       access_wdata = wdata;
       access_committed = 1'b0;
       access_split = 1'b0;
+      access_at_reset = 1'b0;
       read_snapshot = 1'b0;
       flush_written_start = flush_written_history.size() - 1;
       cleared_start = cleared_history.size() - 1;
@@ -474,6 +490,34 @@ package zs_ref_pkg;
       entries[e] = entry;
       if (staged_valid && staged_entry == e) begin
         staged_valid = 1'b0;
+      end
+    endfunction
+
+    // Acknowledge risen while rst_n is low, before the register port has
+    // seen the fall: the access was done before the reset. A read returns
+    // what it held then, and a write leaves only its effect on the staged
+    // word, because the reset cleared the entries after it.
+    function void access_before_reset();
+      if (!access_active || access_committed) begin
+        return;
+      end
+      if (!access_at_reset) begin
+        fail($sformatf("reg_ack rose during rst_n for an access to 0x%02h that was not waiting for it at the fall",
+                       access_addr));
+        return;
+      end
+      access_split = 1'b0;
+      if (!access_we) begin
+        access_committed = 1'b1;
+        read_values = reset_read_values;
+        read_care = reset_read_care;
+        read_snapshot = 1'b1;
+        return;
+      end
+      access_commit();
+      if (access_addr < 6'd32) begin
+        entries[access_addr[4:1]] = '0;
+        entry_choices[access_addr[4:1]].delete();
       end
     endfunction
 
@@ -561,6 +605,7 @@ package zs_ref_pkg;
       access_active = 1'b0;
       access_committed = 1'b0;
       access_split = 1'b0;
+      access_at_reset = 1'b0;
     endfunction
 
     // Tiles

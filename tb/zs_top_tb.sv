@@ -10,6 +10,7 @@ module zs_top_tb;
   localparam int REG_TIMEOUT = 400;
   localparam int CONTENDED_LIMIT = 4000;
   localparam real REG_DRIVE_NS = 1.0;
+  localparam int RESET_ACK_EDGES = 2;
 
   typedef struct {
     bit mark;
@@ -153,7 +154,13 @@ module zs_top_tb;
   bit ready_seen [NUM_PORTS];
   bit clear_late_reported;
   int clear_cycles_max;
-  bit reg_skip_edge;
+  real core_fall_time;
+  real reg_fall_time;
+  real reg_edge_time;
+  int reg_edges_after_fall;
+  int reg_edges_after_reg_fall;
+  int falls_on_reg_edge;
+  int acks_after_fall [RESET_ACK_EDGES + 1];
   int resets_core;
   int resets_reg;
 
@@ -698,12 +705,23 @@ module zs_top_tb;
   // Register port checks
 
   always @(posedge reg_clk) begin
+    // Edges since each reset fell. An edge in the same time step as a fall
+    // counts as the edge before it (number 0), whichever of the two the
+    // simulator runs first.
+    reg_edge_time = $realtime;
+    if ($realtime > core_fall_time) begin
+      reg_edges_after_fall++;
+    end else if ($realtime == core_fall_time) begin
+      falls_on_reg_edge++;
+    end
+    if ($realtime > reg_fall_time) begin
+      reg_edges_after_reg_fall++;
+    end
+
     if (!reg_rst_n) begin
       // reg_rst_n reaches the port through its synchronizer, so reg_ack may
       // still be high at the first edge
-      if (reg_skip_edge) begin
-        reg_skip_edge = 1'b0;
-      end else if (reg_ack && checks_on) begin
+      if (reg_ack && checks_on && reg_edges_after_reg_fall > 1) begin
         reg_ack_low_errors++;
         if (reg_ack_low_errors == 1) begin
           fail("reg_ack high during reg_rst_n");
@@ -726,19 +744,32 @@ module zs_top_tb;
   always @(posedge reg_ack) begin
     last_ack_rise = $realtime;
     if (checks_on && model != null) begin
-      if (!rst_n) begin
-        fail("reg_ack rose while rst_n was low");
-      end
-      if (!reg_rst_n) begin
+      if (!reg_rst_n && reg_edges_after_reg_fall > 0) begin
         fail("reg_ack rose while reg_rst_n was low");
       end
-      model.access_commit();
+      if (rst_n) begin
+        model.access_commit();
+      end else if (reg_edges_after_fall <= RESET_ACK_EDGES) begin
+        // The register port sees rst_n through two reg_clk stages, so this
+        // access was done before the reset
+        acks_after_fall[reg_edges_after_fall]++;
+        model.access_before_reset();
+      end else begin
+        fail($sformatf("reg_ack rose while rst_n was low, at reg_clk edge %0d after the fall",
+                       reg_edges_after_fall));
+        model.access_commit();
+      end
     end
   end
 
   // Resets
 
   function automatic void core_reset_fall();
+    core_fall_time = $realtime;
+    reg_edges_after_fall = 0;
+    if (reg_edge_time == $realtime) begin
+      falls_on_reg_edge++;
+    end
     model.reset_core();
     core_window = 1'b1;
     core_rise_edges = -1;
@@ -859,7 +890,8 @@ module zs_top_tb;
     model.reset_reg();
     reg_req = 1'b0;
     reg_abort = 1'b1;
-    reg_skip_edge = 1'b1;
+    reg_fall_time = $realtime;
+    reg_edges_after_reg_fall = 0;
     reg_ack_low_errors = 0;
     resets_reg++;
   endfunction
@@ -2047,9 +2079,10 @@ module zs_top_tb;
       end
     endtask
 
-    // One access with a reset started at a given time after its request. A
-    // lead read in every other group of four points puts each kind of access
-    // after odd and after even access counts.
+    // One access with a reset started at a given time after its request.
+    // Every other group of four points has a lead read, which puts each kind
+    // of access after odd and after even access counts, and reads the other
+    // word or register.
     task automatic interrupted_access(bit core, bit register, int point, real offset);
       int kind = point % 4;
       int e = 10 + point % 6;
@@ -2058,13 +2091,17 @@ module zs_top_tb;
       if ((point / 4) % 2 == 1) begin
         reg_read(6'(ADDR_STATUS));
       end
+      // A read meets an entry that a core reset clears
+      if (kind == 2) begin
+        write_entry(e, random32() | 32'd1, random32() | 32'd1);
+      end
       fork
         begin
           case (kind)
             0: reg_access(1'b1, 6'(2 * e + 1), random32(), rdata);
             1: reg_access(1'b1, 6'(2 * e), random32(), rdata);
-            2: reg_access(1'b0, 6'(2 * e + point % 2), 0, rdata);
-            default: reg_access(1'b0, 6'(ADDR_STATUS + point % 2), 0, rdata);
+            2: reg_access(1'b0, 6'(2 * e + (point / 4) % 2), 0, rdata);
+            default: reg_access(1'b0, 6'(ADDR_STATUS + (point / 4) % 2), 0, rdata);
           endcase
         end
         begin
@@ -2135,6 +2172,18 @@ module zs_top_tb;
                                                   + i * clk_period);
         point++;
       end
+
+      // Falls on the acknowledge's edge and on each of the three edges
+      // before it, and 1 ps ahead of each, with every kind of access
+      for (int edges = 0; edges < 4; edges++) begin
+        for (int early = 0; early < 2; early++) begin
+          repeat (4) begin
+            interrupted_access(core, register, point,
+                               rise_offset - edges * reg_period - early * 0.001);
+            point++;
+          end
+        end
+      end
       sweep_points += point;
     endtask
 
@@ -2203,7 +2252,16 @@ module zs_top_tb;
 
       require(sweep_points > 25, "reset sweep points");
       if (core) begin
+        $display("reset: reg_ack rose at reg_clk edge 0, 1, 2 after rst_n fell %0d, %0d, %0d times; rst_n fell on a reg_clk edge %0d times",
+                 acks_after_fall[0], acks_after_fall[1], acks_after_fall[2], falls_on_reg_edge);
         require(resets_core > sweep_points, "core resets");
+        require(falls_on_reg_edge > 0, "rst_n falling in the time step of a reg_clk edge");
+      end
+      if (core && !register) begin
+        for (int number = 0; number <= RESET_ACK_EDGES; number++) begin
+          require(acks_after_fall[number] > 0,
+                  $sformatf("reg_ack rising at reg_clk edge %0d after rst_n fell", number));
+        end
       end
       if (register) begin
         require(resets_reg > sweep_points, "register resets");
@@ -2502,7 +2560,13 @@ module zs_top_tb;
     core_rise_edges = -1;
     clear_late_reported = 1'b0;
     clear_cycles_max = 0;
-    reg_skip_edge = 1'b0;
+    core_fall_time = -1.0;
+    reg_fall_time = -1.0;
+    reg_edge_time = -1.0;
+    reg_edges_after_fall = 0;
+    reg_edges_after_reg_fall = 0;
+    falls_on_reg_edge = 0;
+    acks_after_fall = '{default: 0};
     resets_core = 0;
     resets_reg = 0;
     flush_reported = 1'b0;
