@@ -504,7 +504,8 @@ module zs_top_tb;
                          k, pass_mask[k], pass_tag[k], quad.masks[0], quad.tag, quad.tile,
                          quad.pos, quad.draw, quad.coverage, quad.accept_cycle));
         end
-        latency = cycle - 1 - quad.accept_cycle;
+        // Counted from the accepting edge to this one, which samples passK_valid
+        latency = cycle - quad.accept_cycle;
         if (model.trace) begin
           $display("trace %0d: pass%0d pos %0d latency %0d", cycle, k, quad.pos, latency);
         end
@@ -533,7 +534,7 @@ module zs_top_tb;
         last_pass_cycle[k] = cycle;
       end else if (model.expected[k].size() > 0) begin
         quad = model.expected[k][0];
-        latency = cycle - 1 - quad.accept_cycle;
+        latency = cycle - quad.accept_cycle;
         if (!quad.overdue_reported && ((!quad.contended && latency > MAX_LATENCY)
             || latency > CONTENDED_LIMIT)) begin
           fail($sformatf("pass%0d missing for quad accepted at %0d (tile %0d pos %0d, contended %0d)",
