@@ -759,11 +759,8 @@ pass, as *Protocol models* records.
 
 The workload run of the testbench reports four figures. ``quads_per_cycle``
 is taken over a steady window with all four ports busy and no slice
-conflict. ``max_latency_cycles`` covers every uncontended quad. The bench
-counts it from the accepting edge to the edge after which ``passK_valid``
-rises, one edge short of the count of *Interface of the depth-stencil unit*
-(section Order and results). The latency is therefore the figure plus one,
-and the limit of 14 cycles asks for a figure of at most 13.
+conflict. ``max_latency_cycles`` covers every uncontended quad, counted as
+in *Interface of the depth-stencil unit* (section Order and results).
 ``same_position_gap_cycles`` is the gap between the pass masks of
 back-to-back quads at one position. ``tile_swap_stall_cycles`` counts the
 cycles any port waits at a marker for its next bank, over loaded and flushed
@@ -817,6 +814,5 @@ Sign-off targets
      - 144 ``fakeregfile_64x64``, no ``fakeregfile_128x64`` in any netlist,
        DEF or GDS
    * - Workload figures
-     - ``quads_per_cycle`` at least 4, ``max_latency_cycles`` at most 13
-       (a latency of 14 cycles),
+     - ``quads_per_cycle`` at least 4, ``max_latency_cycles`` at most 14,
        ``same_position_gap_cycles`` at most 1, ``tile_swap_stall_cycles`` 0

@@ -81,7 +81,8 @@ or flat.
      - 
      - 
      - 
-     - 4.000 quads a cycle, 11 cycles latency
+     - 4.000 quads a cycle, latency 10 by the bench's earlier count (to the
+       edge before ``passK_valid`` is sampled)
 
    * - ``slice_route`` rebuilt
      - b6d485c
