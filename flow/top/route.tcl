@@ -1,4 +1,4 @@
-# zs_top routing, fillers and the routed timing
+# zs_top routing and the functional repairs
 
 source flow/top/settings.tcl
 source flow/common/kit.tcl
@@ -13,23 +13,8 @@ if {![info exists ::env(FLOW_ROUTE_STEPS)] || $::env(FLOW_ROUTE_STEPS) eq ""} {
 source $::env(FLOW_ROUTE_STEPS)
 source flow/common/signoff_rc.tcl
 
-# The trees are built, so the port budgets count from the registers' mean clock arrival.
-set ::clock_tree_built 1
-read_db $::env(FLOW_IN)
-kit::liberty {ss ff}
-read_liberty -corner ss $::env(SLICE_LIB_SS)
-read_liberty -corner ff $::env(SLICE_LIB_FF)
-read_sdc $func_sdc
-kit::parasitics
-stage::hook
-set_dont_use $place_dont_use
-set_propagated_clock [all_clocks]
-set_wire_rc -clock -layer $cts_wire_layer
-set_routing_layers -signal $route_layer_min-$route_layer_max -clock $route_clock_layer_min-$route_layer_max
-set_global_routing_layer_adjustment $route_layer_min-$route_layer_max $route_adjustment
-
-# The trees stay as built, so that repairs do not move the registers' clock arrivals.
-set_dont_touch [get_cells [concat [clock::tree_cells clk] [clock::tree_cells reg_clk]]]
+set route_sdc $func_sdc
+source flow/top/route_open.tcl
 
 # Global route
 file mkdir $stage::out/reports
@@ -94,8 +79,6 @@ route::repair_on_extracted 8 $kit::dir/rcx_patterns.rules $route_layer_min $rout
 route::repair_on_extracted 8 $kit::dir/rcx_patterns.rules $route_layer_min $route_layer_max all
 
 # Repair on the sign-off extraction
-# The rounds come before the shift mode's repair, because constraints read on top of another
-# mode's add to them: after it, the shift mode's scan output budgets stay and read -4.8 ns.
 # The hold aim is the ECO's. Setup aims 3 ps past the ECO's 5 ps, because this session, with
 # both corners loaded, read the worst output path of run 13 2.2 ps better than the ECO's session
 # at SS alone, whose reference register for the port budgets differs.
@@ -105,59 +88,4 @@ set route_signoff_hold_aim 8
 signoff_rc::repair $design $route_signoff_rounds $route_signoff_setup_aim $route_signoff_hold_aim \
   $func_sdc $kit::dir/rcx_patterns.rules
 
-# Shift mode hold
-# The scan inputs and outputs are constrained in shift alone, so their hold is repaired under the
-# shift constraints on extracted wires. The data inputs and outputs are left out: both modes give
-# them a minimum delay of 0 from the same reference register, the functional repair above has
-# served them, and this repair, under a 10 ns shift clock, pads them without regard to the
-# functional setup. With the case lifted, the data inputs' budgets count from another reference
-# register, so their paths were padded again: qin3_mark to qin_ready got three more delay cells,
-# and sign-off then read 55 ps of hold slack there in both modes where setup missed by 140 ps.
-# On the data outputs, run 8 read the same hold slack at FF in both modes (flush_data[42]
-# +41.5 ps, pass1_mask[0] +39.8 ps), behind four delay cells placed after the flush output
-# multiplexer, where they also delay its select, and flush_data[42] missed setup by 77 ps at SS.
-# The functional constraints are then read again.
-read_sdc $shift_sdc
-set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports $case_ports]
-set shift_data_inputs {}
-foreach port [all_inputs] {
-  if {![regexp {^(scan_in|clk$|reg_clk$)} [get_full_name $port]]} { lappend shift_data_inputs $port }
-}
-set shift_data_outputs {}
-foreach port [all_outputs] {
-  if {![regexp {^scan_out} [get_full_name $port]]} { lappend shift_data_outputs $port }
-}
-set_false_path -hold -from $shift_data_inputs
-set_false_path -hold -to $shift_data_outputs
-route::repair_on_extracted $route_shift_hold_margin $kit::dir/rcx_patterns.rules \
-  $route_layer_min $route_layer_max
-unset_path_exceptions -hold -from $shift_data_inputs
-unset_path_exceptions -hold -to $shift_data_outputs
-read_sdc $func_sdc
-set_propagated_clock [all_clocks]
-
-check_antennas
-
-# Fillers: decoupling cells first, then the small fillers (spacer_cells in the settings)
-filler_placement $spacer_cells
-global_connect
-check_placement
-
-stage::save $design route
-write_verilog $stage::out/$design.route.v
-
-# Timing on the sign-off extraction
-# The kit has one set of extraction rules, so one SPEF serves every corner.
-signoff_rc::read $design.route $stage::out/$design.route.def
-read_sdc $func_sdc
-set_propagated_clock [all_clocks]
-reports::timing route
-reports::hold route
-reports::clock route
-reports::cells route
-
-# Shift mode hold on extracted wires
-read_sdc $shift_sdc
-set_propagated_clock [all_clocks]
-reports::hold route_shift
+stage::save $design route_func
