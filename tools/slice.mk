@@ -41,11 +41,14 @@ $(SLICE_CTS): $(SLICE_DIR)/stamps/cts
 ROUTE_THREADS ?= 8
 
 $(SLICE_DIR)/stamps/route: FORCE $(SLICE_CTS)
-	@scripts/stamp.sh $@ $(SLICE_CTS) flow/slice/route.tcl flow/common/clock.tcl flow/common/vias.tcl $(FLOW_ROUTE_STEPS) $(FLOW_SIGNOFF_RC) $(SLICE_FUNC_SDC) $(SLICE_SHIFT_SDC) /opt/signoff/sdc.tcl \
+	@scripts/stamp.sh $@ $(SLICE_CTS) flow/slice/route.tcl flow/slice/route_open.tcl flow/slice/route_shift.tcl flow/slice/route_fill.tcl \
+	  flow/common/shift_paths.tcl flow/common/clock.tcl flow/common/vias.tcl $(FLOW_ROUTE_STEPS) $(FLOW_SIGNOFF_RC) $(SLICE_FUNC_SDC) $(SLICE_SHIFT_SDC) /opt/signoff/sdc.tcl \
 	  $(SLICE_SCRIPTS) $(KIT_MANIFEST) -- $(LAYPNR_VERSION) $(OPENROAD_VERSION) $(ROUTE_THREADS)
 
 $(SLICE_ROUTE): $(SLICE_DIR)/stamps/route
 	$(call layout,flow/slice/route.tcl,$(SLICE_CTS),$(SLICE_DIR)/route,$(SLICE_DIR)/route/route.log,FLOW_ROUTE_STEPS=$(FLOW_ROUTE_STEPS) $(FLOW_SIGNOFF_RC_ENV),$(ROUTE_THREADS))
+	$(call layout,flow/slice/route_shift.tcl,$(SLICE_DIR)/route/zs_slice.route_func.odb,$(SLICE_DIR)/route,$(SLICE_DIR)/route/route_shift.log,FLOW_ROUTE_STEPS=$(FLOW_ROUTE_STEPS) $(FLOW_SIGNOFF_RC_ENV),$(ROUTE_THREADS))
+	$(call layout,flow/slice/route_fill.tcl,$(SLICE_DIR)/route/zs_slice.route_shift.odb,$(SLICE_DIR)/route,$(SLICE_DIR)/route/route_fill.log,$(FLOW_SIGNOFF_RC_ENV),$(ROUTE_THREADS))
 
 $(SLICE_ROUTE_DEF): $(SLICE_ROUTE)
 

@@ -68,12 +68,15 @@ $(TOP_CTS): $(TOP_DIR)/stamps/cts
 
 # Global and detailed routing, fillers, the routed netlist and its parasitics
 $(TOP_DIR)/stamps/route: FORCE $(TOP_CTS)
-	@scripts/stamp.sh $@ $(TOP_CTS) flow/top/route.tcl flow/common/clock.tcl $(FLOW_ROUTE_STEPS) $(FLOW_SIGNOFF_RC) $(TOP_FUNC_SDC) constraints/zs_top.shift.sdc \
+	@scripts/stamp.sh $@ $(TOP_CTS) flow/top/route.tcl flow/top/route_open.tcl flow/top/route_shift.tcl flow/top/route_fill.tcl \
+	  flow/common/shift_paths.tcl flow/common/clock.tcl $(FLOW_ROUTE_STEPS) $(FLOW_SIGNOFF_RC) $(TOP_FUNC_SDC) constraints/zs_top.shift.sdc \
 	  /opt/signoff/sdc.tcl $(TOP_SCRIPTS) $(TOP_SLICE_LIB_SS) $(TOP_SLICE_LIB_FF) $(TOP_SLICE_LEF) $(KIT_MANIFEST) \
 	  -- $(LAYPNR_VERSION) $(OPENROAD_VERSION) $(ROUTE_THREADS)
 
 $(TOP_ROUTE): $(TOP_DIR)/stamps/route
 	$(call layout,flow/top/route.tcl,$(TOP_CTS),$(TOP_DIR)/route,$(TOP_DIR)/route/route.log,$(TOP_LAYOUT_VIEWS) FLOW_ROUTE_STEPS=$(FLOW_ROUTE_STEPS) $(FLOW_SIGNOFF_RC_ENV) FLOW_EXTRACT_LEFS=$(TOP_SLICE_LEF),$(ROUTE_THREADS))
+	$(call layout,flow/top/route_shift.tcl,$(TOP_DIR)/route/zs_top.route_func.odb,$(TOP_DIR)/route,$(TOP_DIR)/route/route_shift.log,$(TOP_LAYOUT_VIEWS) FLOW_ROUTE_STEPS=$(FLOW_ROUTE_STEPS) $(FLOW_SIGNOFF_RC_ENV) FLOW_EXTRACT_LEFS=$(TOP_SLICE_LEF),$(ROUTE_THREADS))
+	$(call layout,flow/top/route_fill.tcl,$(TOP_DIR)/route/zs_top.route_shift.odb,$(TOP_DIR)/route,$(TOP_DIR)/route/route_fill.log,$(TOP_LAYOUT_VIEWS) $(FLOW_SIGNOFF_RC_ENV) FLOW_EXTRACT_LEFS=$(TOP_SLICE_LEF),$(ROUTE_THREADS))
 
 $(TOP_ROUTE_DEF): $(TOP_ROUTE)
 
