@@ -84,6 +84,7 @@ step top-route-check make top-check-route
 step scan-shift-slice make scan-shift-slice
 step scan-shift-top make scan-shift-top
 step reset-four-state make sim-reset-x
+step reset-levels make reset-levels
 step withdrawn-macro bash scripts/check_withdrawn.sh build
 
 echo
