@@ -91,10 +91,10 @@ set_false_path -hold -to [get_ports scan_out*]
 # Resets
 # rst_n and reg_rst_n are asserted asynchronously. Each reaches the clear pins of the synchronizer
 # of its own domain and the data input of a plain synchronizer in the other. Through the clear-to-
-# output arcs, rst_n also reaches the root of the distributed reset and the port outputs that it
-# gates, with the acceptance logic behind them. A bound of one clk period keeps that spread within
-# a cycle. On the gated outputs the bound counts with their output budgets, so qinK_ready,
-# load_ready, passK_valid and flush_valid fall within 345 ps of rst_n at the pins. The
+# output arcs, rst_n also reaches the root of the distributed reset, and it gates qinK_ready,
+# load_ready, passK_valid and flush_valid directly, with the acceptance logic behind them. A bound
+# of one clk period keeps that spread within a cycle. On the gated outputs it counts with their
+# output budgets, so the logic outside sees them low at every edge one period after the fall. The
 # synchronizers' second stages stand in for a removal check.
 set_max_delay 690 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -345,14 +345,17 @@ drops every quad whose pass mask has not left, abandons any flush beat not
 yet taken, and returns to tile 0 with tiles 0 and 1 to be cleared. Entries
 and ``FLUSH_WRITTEN`` are cleared.
 
-``qinK_ready``, ``load_ready``, ``passK_valid`` and ``flush_valid`` fall
-with ``rst_n`` itself, without waiting for an edge of ``clk``, at most
-345 ps after it at the pins. They are low at every rising edge of ``clk``
-that comes 345 ps or more after the fall, so no quad or load beat is taken
-there and no pass mask or flush beat is shown. At an earlier edge each of
-them may still show its value from before the fall. A quad or load beat
-taken there is dropped with the rest, and a pass mask or flush beat shown
-there has left. All four stay low until the clear of both buffers has
+``qinK_ready``, ``load_ready``, ``passK_valid`` and ``flush_valid`` are
+gated by ``rst_n`` itself and fall with it, without waiting for an edge of
+``clk``. Each falls at its pin within one ``clk`` period less its output
+budget after ``rst_n`` falls (410 ps for ``qinK_ready``, 380 ps for
+``passK_valid`` and 345 ps for ``load_ready`` and ``flush_valid``). So the
+logic outside sees all four low at every rising edge of ``clk`` that comes
+690 ps or more after the fall, and no quad or load beat is taken and no
+pass mask or flush beat is shown there. At an earlier edge each of them may
+still show its value from before the fall. A quad or load beat taken there
+is dropped with the rest, and a pass mask or flush beat shown there has
+left. All four stay low until the clear of both buffers has
 finished, which is at most 200 ``clk`` cycles after ``rst_n`` rises.
 
 The register port sees ``rst_n`` through a two-stage synchronizer on

@@ -480,11 +480,11 @@ synchronous reset from the top.
 The synchronizer's output falls at a time unrelated to the clock. Registers
 that read it as data can each see the fall at a different edge, or go
 metastable, and a register that the same reset does not clear afterwards
-keeps that state. In its own domain the core reset's output gates the
-ports' ``qinK_ready``, ``load_ready``, ``passK_valid`` and ``flush_valid``
-directly, so that they fall with the pin, and the port buffers take a beat
-only when the gated ready shows it. The root register samples it as the
-first stage of the distribution. Every other register there is cleared by
+keeps that state. In its own domain the ``rst_n`` pin itself gates the
+ports' ``qinK_ready``, ``load_ready``, ``passK_valid`` and ``flush_valid``,
+so that they fall with it, and the port buffers take a beat only when the
+gated ready shows it. The root register samples the synchronizer's output as
+the first stage of the distribution. Every other register there is cleared by
 the distributed reset two or three edges later, which wipes whatever it
 took at the edge of the fall. The other domain is not reset by it, so each
 reset reaches that domain through a plain two-stage ``zs_sync``, and every

@@ -197,12 +197,16 @@ module zs_top
     .clk         (clk),
     .rst_n       (rst_n),
     .test_mode   (test_mode),
-    .port_enable (port_enable),
     .west_rst    (west_rst),
     .east_rst    (east_rst),
     .north_rst   (north_rst),
     .slice_rst_n (slice_rst_n)
   );
+
+  // The pin itself gates the ready and valid outputs, so they fall with it
+  // and no beat passes while the logic behind is in reset. On release the
+  // registers behind them are still held by the distributed reset.
+  assign port_enable = rst_n;
 
   // Quad port pins
   assign port_valid = {qin3_valid, qin2_valid, qin1_valid, qin0_valid};

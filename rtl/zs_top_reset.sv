@@ -5,7 +5,6 @@ module zs_top_reset
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  test_mode,
-  output logic                  port_enable,
   output logic                  west_rst,
   output logic                  east_rst,
   output logic                  north_rst,
@@ -25,11 +24,6 @@ module zs_top_reset
     .test_mode (test_mode),
     .rst_n_out (sync_rst_n)
   );
-
-  // The synchronizer output falls with the pin, so the ready and valid
-  // outputs that it gates drop without waiting for an edge. Registers take
-  // the reset only through the stages below.
-  assign port_enable = sync_rst_n;
 
   // Distribution stages
   always_ff @(posedge clk) begin

@@ -72,7 +72,7 @@ scheme = "other"
 modes = ["func"]
 from = ["rst_n"]
 to = ["u_reset.root_rst_n", "g_port[*].u_port.*", "u_issue.*", "u_load.*", "u_flush.*"]
-reason = "the clk synchronizer's output falls with rst_n and gates qinK_ready, load_ready, passK_valid and flush_valid, and through them the acceptance and take logic behind the ports, so no beat passes at an edge that the fall reaches in time; the root register samples it as the first stage of the distributed reset, which clears every other register listed here two or three edges later; release is synchronized, and the SDC bounds each assertion path to one clk period with the port budgets counted"
+reason = "rst_n gates qinK_ready, load_ready, passK_valid and flush_valid directly, and through them the acceptance and take logic behind the ports, so no beat passes at an edge that the fall reaches in time; the root register samples the clk synchronizer's output as the first stage of the distributed reset, which clears every other register listed here two or three edges later and still holds them when the pin rises; the SDC bounds each assertion path to one clk period with the port budgets counted"
 
 [[crossing]]
 scheme = "synchroniser"
