@@ -68,7 +68,6 @@
       "+test=reset_core",
       "+test=reset_reg",
       "+test=reset_both",
-      "+test=reset_edge",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3"

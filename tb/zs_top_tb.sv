@@ -2646,7 +2646,10 @@ module zs_top_tb;
       "tiles": tests.test_tiles();
       "order": tests.test_order();
       "registers": tests.test_registers();
-      "reset_core": tests.test_resets(1'b1, 1'b0);
+      "reset_core": begin
+        tests.test_reset_edge();
+        tests.test_resets(1'b1, 1'b0);
+      end
       "reset_reg": tests.test_resets(1'b0, 1'b1);
       "reset_both": begin
         tests.test_resets(1'b1, 1'b1);
