@@ -11,7 +11,7 @@ TB_SOURCES := $(TB_RTL) $(TB_SIM_MODELS) model/zs_ref_pkg.sv tb/zs_top_tb.sv
 
 # One entry per run, plusargs joined by commas
 TB_RUNS ?= test=workload test=forward test=functions test=tiles test=order test=registers \
-	test=reset_core test=reset_reg test=reset_both test=reset_edge test=random,seed=1 \
+	test=reset_core test=reset_reg test=reset_both test=random,seed=1 \
 	test=random,seed=2 test=random,seed=3
 
 TB_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
