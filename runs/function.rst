@@ -1,13 +1,68 @@
 Testbench and mutants
 =====================
 
+Run 18 (fea0de7)
+----------------
+
+The reset repair of run 18 (``runs/resets.rst``) changed the bench and its
+count of latency. ``test=reset_core`` now starts with the reset-edge sweep,
+the reset checks judge the first ``clk`` edge after ``rst_n`` falls, and the
+register checks allow ``reg_ack`` at the first and second ``reg_clk`` edge
+after the fall, for an access done before the reset. The latency figure is
+counted to the edge that samples ``passK_valid``, as the interface counts
+it, so the workload's 10 cycles below read 11 now.
+
+``signoff run signoff/zs_top.toml --only lock,design,bench,coverage,mutants``
+at fea0de7 passed: twelve runs, 99.74% of lines and 99.59% of branches,
+29 of 30 mutants over all modules (two more proved equivalent, two set
+aside) and 19 of 20 in control logic. The figures were 4 quads a cycle, 11
+cycles of latency, a gap of 1 at one position and no tile-swap stall.
+
+Two survivors are named at the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - What it changes
+     - Why no port shows it
+   * - ``u_reg_port.port_stage_n`` stuck at 1 (``rtl/zs_reg_port.sv``
+       line 69)
+     - The register port leaves its own reset one ``reg_clk`` edge earlier
+       after ``reg_rst_n`` rises.
+     - Assertion is unchanged. After the release the port takes its first
+       access one edge earlier, and the interface gives no edge for an
+       access presented right after a release, only that it is handled as
+       any other.
+   * - ``result_updated`` of column 11 stuck at 1 in the write enable of
+       ``u_slice0.g_bank[0].g_data[5]`` (``rtl/zs_slice.sv`` line 514)
+     - as in the table of 6e69961 below
+     - as below
+
+The first is new with this draw; the survivor on ``u_reg_core``'s reset
+synchronizer went with it, since that side now uses a plain synchronizer.
+No test was added for it: a test would need an edge count after a release
+that the interface does not give.
+
+The slice's configuration passed the same checks at fea0de7: 100% of lines
+and branches, 30 of 30 mutants over all modules and 20 of 20 in control
+logic. This time the command set mutant 101, the ``delay1_quad_valid``
+survivor of the table below, aside by its rule and drew another. A run of
+the same checks earlier on the same RTL, with the bench still at thirteen
+runs, named it a survivor, so it stays on the list.
+
+The sections below record the run at 6e69961.
+
+Run at 6e69961
+--------------
+
 ``signoff run signoff/zs_top.toml --only lock,design,bench,mutants`` as run
 by ``make ci`` on a clean clone of commit 6e69961. The bench is the
 self-checking top-level testbench against the reference model, twelve runs
 in Verilator.
 
 Figures of the workload run
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The workload drives all four ports every cycle with quads spread over
 different slices, through six loaded and flushed tiles of 2,304 quads, with
@@ -38,7 +93,7 @@ finished 142 cycles after ``rst_n`` rose, against the 200 cycles that the
 interface allows.
 
 Mutants
--------
+~~~~~~~
 
 The check passed: 29 of 30 mutants over all modules and 19 of 20 in
 control logic were caught, against bars of 26 and 14. Fourteen more were
@@ -120,7 +175,7 @@ Both levels were run again on commit 5e77a4f with
      - 20.8 s
 
 Slice-level mutants
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 The slice is tested where it stands, through the top's bench. Its own
 configuration first ran only the workload, and 25 of 30 mutants were caught
@@ -130,7 +185,7 @@ sign-off run (``runs/slice_route.rst``) and the run above both catch 30 of
 ``delay1_quad_valid`` survivor of the table above.
 
 Coverage
---------
+~~~~~~~~
 
 Coverage is part of ``make ci`` at both levels. On the RTL of the top's
 routed run it reached 99.7% of lines (763 of 765) and 99.6% of branches
@@ -138,7 +193,7 @@ routed run it reached 99.7% of lines (763 of 765) and 99.6% of branches
 sequencer's state decode (``rtl/zs_top_tile_seq.sv`` line 241).
 
 Four-state reset run
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 ``make sim-reset-x`` runs the unit from unknown values in the team's
 simulator, applies both resets at their minimum length, then a quad in the
@@ -147,7 +202,7 @@ both resets and traffic. Every control output is known after reset, and
 the run passes.
 
 Not run
--------
+~~~~~~~
 
 The slice's routed netlist passed the sign-off command's gate-level
 simulation and equivalence checks in its whole run. The top's are in its

@@ -118,6 +118,19 @@ to 3.5 minutes each, most of the run, and the slice's about 45 seconds.
      - ``scripts/check_withdrawn.sh``
      - slice GDS with the macro cell renamed ``fakeregfile_128x64`` (``withdrawn_gds``)
      - ``check_withdrawn: FAIL, 1 of 1 files name fakeregfile_128x64``
+   * - Reset levels
+     - ``make reset-levels``
+     - RTL whose register port's capture gate enable reads ``rst_n`` (``reset_levels``)
+     - ``violation: u_reg_port.u_capture_gate.u_icg ENA, domain reg_clk, reads rst_n at u_reg_port.capture (from rst_n)``
+   * - Scan paths of the top's shift repair
+     - the route stage's ``shift_paths::require_hold``
+     - the top's ``route_func`` layout under the shift constraints read on top of the functional ones (``shift_paths_union``)
+     - ``Error: union.tcl, 15 shift_paths: no timed hold path from 6 of 6 scan inputs: ...``
+
+The last two cases were added with run 18 (``runs/resets.rst``) and were run
+alone on its layout and RTL with ``bash scripts/own_check_cases.sh
+reset_levels shift_paths_union``: both passed, in 11 s and 148 s. The other
+21 were not run again.
 
 What the checks do not hold
 ---------------------------
