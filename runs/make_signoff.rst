@@ -185,3 +185,105 @@ The times below were measured on earlier runs, each stage as make ran it.
 The slice's synthesis, floorplan, placement and clock tree did not rerun
 in these runs and were not timed; run 15 above timed them with the rest of
 the slice's layout (170 s).
+
+Run 18: a clean checkout, ``make signoff RECORD=1``
+---------------------------------------------------
+
+A fresh clone of commit fea0de7, with ``build/`` an empty folder, on the same
+machine at the pinned thread counts. The top's routed DEF and ECO netlist
+equal those of the working build of the same commit byte for byte
+(``runs/resets.rst``). Both sign-off runs wrote their figures with
+``--record``. ``build/signoff_times.txt`` of the run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Lane
+     - Start
+     - End
+     - Seconds
+     - Result
+   * - kit
+     - first
+     - 13:06:11
+     - 13:06:16
+     - 5
+     - PASS
+   * - slice-layout (synthesis to GDS and views)
+     - first
+     - 13:06:16
+     - 13:08:38
+     - 142
+     - PASS
+   * - slice-signoff
+     - slice
+     - 13:08:38
+     - 13:18:19
+     - 581
+     - PASS
+   * - slice-check-route
+     - slice
+     - 13:18:19
+     - 13:18:41
+     - 22
+     - PASS
+   * - scan-shift-slice
+     - slice
+     - 13:18:41
+     - 13:18:48
+     - 7
+     - PASS
+   * - sim-reset-x
+     - slice
+     - 13:18:48
+     - 13:18:49
+     - 1
+     - PASS
+   * - top-layout (synthesis to ECO, GDS and views)
+     - top
+     - 13:08:38
+     - 13:26:27
+     - 1,069
+     - PASS
+   * - top-bumps-check
+     - top
+     - 13:26:27
+     - 13:26:29
+     - 2
+     - PASS
+   * - flat-timing
+     - top
+     - 13:26:29
+     - 13:27:19
+     - 50
+     - PASS
+   * - top-check-route
+     - top
+     - 13:27:19
+     - 13:29:36
+     - 137
+     - PASS
+   * - scan-shift-top
+     - top
+     - 13:29:36
+     - 13:30:22
+     - 46
+     - PASS
+   * - top-signoff
+     - alone
+     - 13:30:22
+     - 15:23:00
+     - 6,758
+     - PASS
+   * - withdrawn-macro
+     - last
+     - 15:23:00
+     - 15:23:07
+     - 7
+     - PASS
+
+The run took 8,216 s (2 h 17 min) and ended with ``13 passed, 0 failed``.
+The top's sign-off took 1 h 53 min, against 3 h 16 min on run 15: its
+routing check, which holds most of the run, reported after 6,746 s
+against 12,094 s on run 14.

@@ -277,9 +277,21 @@ or flat.
      - as run 16
      - 0 (router)
      - 430.76 x 559.98 um die
+   * - run 18, outputs gated by ``rst_n``, plain synchronizers into the other
+       domain, shift-mode repair in a session of its own
+       (``runs/resets.rst``)
+     - fea0de7
+     - ``make signoff RECORD=1`` from a clean checkout, SIGNOFF PASS at both
+       levels, 13 of 13 items
+     - +7.19, flat +6.39
+     - 0
+     - +7.82 ps at FF (slice +8.02), flat +6.65 ps
+     - not read
+     - 0
+     - 430.76 x 559.98 um die, 14,578 um2 of top cells
 
 Records: ``slice_place.rst``, ``slice_route.rst``, ``top_place.rst``,
 ``top_route.rst``, ``top_eco.rst``, ``function.rst``, ``correlation.rst``,
 ``equivalence.rst``, ``own_checks.rst``, ``handoff.rst``,
-``make_signoff.rst``. ``signoff.csv`` holds the figures of each level's
+``make_signoff.rst``, ``resets.rst``. ``signoff.csv`` holds the figures of each level's
 last whole sign-off run, as the sign-off command records them.
