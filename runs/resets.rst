@@ -193,5 +193,15 @@ routed floorplan checks, the bump feed check, scan shift through all six
 chains, the four-state reset run, the reset-level check and the
 withdrawn-macro check pass.
 
-Not run on run 18: the release run, the hand-off set and its read-back,
-the correlation and the other 21 own-check cases.
+The read-back of the top's Liberty model (``make -k handoff-check-timing``
+on the clean run's build, against its sign-off) fails on run 18 as on run
+17, on 349 ports or facts at SS and 14 at FF. Besides the ``flush_data``
+outputs' hold at SS (328 ports, worst -6.20 ps), the ten gated outputs now
+read 38 to 144 ps better in the model than in sign-off at SS. Their worst
+sign-off slack is the path from ``rst_n`` under its one-period bound
+(+17.2 ps at ``pass3_valid``), which the comparison sets against the
+model's clocked output arcs. The read-back's treatment of these ports was
+not changed.
+
+Not run on run 18: the release run, the hand-off set, the correlation and
+the other 21 own-check cases.
